@@ -20,7 +20,6 @@ export SDC_FUNC := constraints/func.sdc
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Long temporary paths can hang ABC.
 export TMPDIR := /tmp
-PYTHON_EXE ?= python3
 
 FLOW_BUILD := $(BUILD_DIR)
 KIT_BUILD := build/kit
@@ -87,8 +86,7 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_place.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/4_place.log flow/place.tcl
 
 $(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/image.py
-	$(PYTHON_EXE) flow/image.py $(FLOW_BUILD)/4_place.def $@ $(IMAGE_WIDTH) \
-		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+	openroad -python flow/image.py $(FLOW_BUILD)/4_place.odb $@ $(IMAGE_WIDTH)
 
 # Checks
 check-floorplan: $(CHECK_DB)

@@ -10,9 +10,14 @@ CTS_SCAN_ENABLE = scan_en
 CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Tree levels as cell, fanout and estimated load in pF: the leaves, and every
 # level above them. The wire capacitance is the mean of met3 and met4 at ss.
-CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:40:0.2
-CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:8:0.5
+CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:32:0.2
+CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:4:0.3
 CTS_WIRE_CAP = 0.0002
+CTS_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# Repeater spacing on long tree wires, and the largest cluster (half
+# perimeter) whose driver stays at its centroid, both in um
+CTS_REPEATER_SPACING = 600
+CTS_CENTROID_SPAN = 200
 # Skew is trimmed with stand buffers of about this delay (ns at ss), where a
 # subtree is early by more than the fraction of one.
 CTS_STAND_DELAY = 0.3

@@ -23,20 +23,27 @@ proc legalize {report} {
 # Clock tree
 # The tree is built here rather than by clock_tree_synthesis, whose binary
 # H-tree of buffers spends about 0.45 ns a level at ss and reached 4.5 to
-# 5.5 ns of insertion with 1 ns of skew on this die. Each branch (a clock
-# gate's registers and SRAM pins, or the free registers) is cut by recursive
-# median bisection into clusters under a load limit, level by level, with an
-# inverter at the centroid of what it drives, since an inverter level costs
-# about two thirds of a buffer level. Every branch is padded to one even
-# depth, each gate moves beside its branch root, each free branch root gets a
-# buffer that stands for a gate, and a trunk of the same levels joins them to
-# the port.
+# 5.5 ns of insertion on this die. Each branch (a clock gate's registers and
+# SRAM pins, or the free registers) is cut by recursive median bisection into
+# clusters under a fanout and load limit, level by level, with an inverter
+# driving each cluster. A small cluster keeps its driver at its centroid. A
+# large one puts it at the point of its box nearest the clock port, so that
+# every path from the port heads straight for its sinks, and its long wires
+# get repeaters. Each gate moves to its branch root, the free branch root
+# gets a buffer that stands for a gate, and a trunk joins them to a buffer
+# at the port.
 set stand_master [$db findMaster $::env(CTS_STAND_BUFFER)]
-set tree_width [$stand_master getWidth]
+set port_master [$db findMaster $::env(CTS_PORT_BUFFER)]
+set upper_cell [lindex [split $::env(CTS_UPPER_LEVEL) :] 0]
+set upper_master [$db findMaster $upper_cell]
+set tree_width [expr {max([$stand_master getWidth], [$upper_master getWidth])}]
 set tree_height [$stand_master getHeight]
 set tree_buffers 0
+set tree_repeaters 0
 set tree_cells [dict create]
 set tree_pads 0
+set spacing [expr {$::env(CTS_REPEATER_SPACING) * $dbu}]
+set centroid_span [expr {$::env(CTS_CENTROID_SPAN) * $dbu}]
 
 proc inverting {master} {
     return [string match *inv* [$master getName]]
@@ -90,24 +97,35 @@ proc centroid {entries} {
     return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
 }
 
-# Pins plus wire from the centroid: the larger of the bounding box's half
+proc box {entries} {
+    set xs [lmap entry $entries {lindex $entry 0}]
+    set ys [lmap entry $entries {lindex $entry 1}]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Where the driver of the entries goes
+proc driver_spot {entries} {
+    lassign [box $entries] lx ly ux uy
+    if {$ux - $lx + $uy - $ly <= $::centroid_span} {
+        return [centroid $entries]
+    }
+    return [list [expr {max($lx, min($::source_x, $ux))}] [expr {max($ly, min($::source_y, $uy))}]]
+}
+
+# Pins plus wire from the driver: the larger of the bounding box's half
 # perimeter and half the star length
 proc load {entries} {
-    lassign [centroid $entries] cx cy
+    lassign [driver_spot $entries] cx cy
+    lassign [box $entries] lx ly ux uy
     set pins 0.0
     set star 0
-    set xs {}
-    set ys {}
     foreach entry $entries {
         lassign $entry x y iterm cap
         set pins [expr {$pins + $cap}]
         incr star [expr {abs($x - $cx) + abs($y - $cy)}]
-        lappend xs $x
-        lappend ys $y
     }
-    set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    return [expr {$pins + $::wire_cap * max($perimeter, $star / 2.0)}]
+    return [expr {$pins + $::wire_cap * max($ux - $lx + $uy - $ly, $star / 2.0)}]
 }
 
 # Clusters of at most count entries and limit pF, cut at the median across
@@ -117,19 +135,20 @@ proc bisect {entries count limit} {
         || ([llength $entries] <= $count && [load $entries] <= $limit)} {
         return [list $entries]
     }
-    set xs [lmap entry $entries {lindex $entry 0}]
-    set ys [lmap entry $entries {lindex $entry 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+    lassign [box $entries] lx ly ux uy
+    set sorted [lsort -integer -index [expr {$ux - $lx >= $uy - $ly ? 0 : 1}] $entries]
     set half [expr {[llength $sorted] / 2}]
     return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $limit] \
         [bisect [lrange $sorted $half end] $count $limit]]
 }
 
-# A tree cell at the centroid of the entries, driving them; its input as an entry
-proc add_driver {master name entries} {
-    lassign [centroid $entries] x y
+# A tree cell at the spot, by default that of the entries, driving them; its
+# input as an entry
+proc add_driver {master name entries {spot {}}} {
+    if {![llength $spot]} {
+        set spot [driver_spot $entries]
+    }
+    lassign $spot x y
     lassign [free_spot [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] x y
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation $x $y
@@ -147,24 +166,57 @@ proc add_driver {master name entries} {
     return [entry [$inst findITerm A]]
 }
 
+# Repeaters on the wire from a driver at (x, y) to the entry, along an L
+# that leaves the driver upright: the first within reach of the driver, the
+# rest at most the spacing apart. An odd count of inverters would invert
+# the clock, so the one nearest the load is then a stand buffer.
+proc chain {prefix entry x y reach} {
+    lassign $entry to_x to_y
+    set rise [expr {abs($to_y - $y)}]
+    set distance [expr {$rise + abs($to_x - $x)}]
+    if {$distance <= $reach} {
+        return $entry
+    }
+    set count [expr {int(ceil(($distance - $reach) / double($::spacing)))}]
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set along [expr {$reach + ($distance - $reach) * ($index - 1) / double($count)}]
+        if {$along <= $rise} {
+            set spot [list $x [expr {$y + ($to_y >= $y ? $along : -$along)}]]
+        } else {
+            set spot [list [expr {$x + ($to_x >= $x ? 1 : -1) * ($along - $rise)}] $to_y]
+        }
+        set master $::upper_master
+        if {$index == $count && $count % 2 && [inverting $master]} {
+            set master $::stand_master
+        }
+        set entry [add_driver $master ${prefix}_repeater_[incr ::tree_repeaters] [list $entry] $spot]
+    }
+    return $entry
+}
+
 # Levels of drivers over the entries, the first level by the leaf spec and
 # the others by the upper one (each cell:fanout:load), until one driver is
-# left or depth levels are built. A level that would only repeat every entry
-# is cut by fanout alone. The top drivers' inputs as entries, and the count
-# of levels.
-proc grow {prefix entries leaf upper {depth 0}} {
+# left or depth levels are built. A level that would merge too few entries
+# is cut by fanout alone. Long wires get repeaters from the first chained
+# level on. The top drivers' inputs as entries, and the count of levels.
+proc grow {prefix entries leaf upper {depth 0} {first_chained 1}} {
     set spec $leaf
     set level 0
     while {$level == 0 || ([llength $entries] > 1 && ($depth == 0 || $level < $depth))} {
         lassign [split $spec :] cell count limit
         set clusters [bisect $entries $count $limit]
-        if {$level && [llength $clusters] == [llength $entries]} {
+        if {$level && [llength $clusters] > 0.6 * [llength $entries]} {
             set clusters [bisect $entries $count 1e9]
         }
         set master [$::db findMaster $cell]
         set drivers {}
         foreach cluster $clusters {
-            lappend drivers [add_driver $master ${prefix}_${level}_[llength $drivers] $cluster]
+            set name ${prefix}_${level}_[llength $drivers]
+            set spot [driver_spot $cluster]
+            if {$level >= $first_chained} {
+                set cluster [lmap entry $cluster {chain $name $entry {*}$spot $::spacing}]
+            }
+            lappend drivers [add_driver $master $name $cluster $spot]
         }
         set entries $drivers
         set spec $upper
@@ -192,15 +244,21 @@ proc sink_entries {net} {
     return $entries
 }
 
-set upper_cell [lindex [split $::env(CTS_UPPER_LEVEL) :] 0]
 if {[inverting [$db findMaster [lindex [split $::env(CTS_LEAF_LEVEL) :] 0]]]
-    != [inverting [$db findMaster $upper_cell]]} {
+    != [inverting $upper_master]} {
     fail "the leaf and upper levels of the tree must both invert or both not"
 }
-set step [expr {[inverting [$db findMaster $upper_cell]] ? 2 : 1}]
+if {[inverting $stand_master] || [inverting $port_master]} {
+    fail "the stand and port buffers must not invert"
+}
+set step [expr {[inverting $upper_master] ? 2 : 1}]
 
 foreach port $::env(CTS_CLOCK_PORTS) {
-    set root [[$block findBTerm $port] getNet]
+    set bterm [$block findBTerm $port]
+    set root [$bterm getNet]
+    set pin_box [$bterm getBBox]
+    set source_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set source_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
     # Gated branches, grown to one root each
     set gates {}
@@ -219,56 +277,55 @@ foreach port $::env(CTS_CLOCK_PORTS) {
         }
     }
 
-    # One depth for every branch, in the clock's sense
-    set depth 0
-    foreach gate $gates {
-        set depth [expr {max($depth, [lindex $gate 3])}]
-    }
     if {[llength $free]} {
-        lassign [grow ${port}_free $free $::env(CTS_LEAF_LEVEL) $::env(CTS_UPPER_LEVEL) $depth] \
+        lassign [grow ${port}_free $free $::env(CTS_LEAF_LEVEL) $::env(CTS_UPPER_LEVEL)] \
             free_tops free_levels
-        set depth [expr {max($depth, $free_levels)}]
     }
-    set depth [expr {$step * int(ceil(double($depth) / $step))}]
 
-    # Each gate beside its padded branch root, and each free root behind a
-    # buffer that stands for a gate
+    # Each gate beside its branch root, and, where there are gates, the free
+    # root behind a buffer that stands for one. Branches are padded only to
+    # the clock's sense, since the skew trim evens them out.
     set tops {}
     foreach gate $gates {
         lassign $gate iterm gated top levels
-        set top [pad [$gated getName] $top [expr {$depth - $levels}] $upper_cell]
+        set top [pad [$gated getName] $top [expr {$levels % $step}] $upper_cell]
         [lindex $top 2] connect $gated
         set inst [$iterm getInst]
         set box [$inst getBBox]
         lassign [free_spot [expr {[lindex $top 0] - [$box getDX] / 2}] \
             [expr {[lindex $top 1] - [$box getDY] / 2}]] x y
-        puts [format "Clock gate %s moved %.0f um to its branch root" [$inst getName] \
-            [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]]
+        puts [format "Clock gate %s moved %.0f um to its branch root, %d levels" [$inst getName] \
+            [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}] $levels]
         $inst setLocation $x $y
         dict set tree_cells [$inst getName] 1
         lappend tops [entry $iterm]
     }
-    if {[llength $free]} {
-        set index 0
-        foreach top $free_tops {
-            set name ${port}_free_[incr index]
-            set top [pad $name $top [expr {$depth - $free_levels}] $upper_cell]
-            lappend tops [add_driver $stand_master ${name}_stand [list $top]]
+    set index 0
+    foreach top $free_tops {
+        set name ${port}_free_[incr index]
+        set top [pad $name $top [expr {$free_levels % $step}] $upper_cell]
+        if {[llength $gates]} {
+            set top [add_driver $stand_master ${name}_stand [list $top]]
         }
+        lappend tops $top
     }
 
-    # Trunk from the port
-    lassign [grow ${port}_trunk $tops $::env(CTS_UPPER_LEVEL) $::env(CTS_UPPER_LEVEL)] top levels
-    set top [lindex $top 0]
-    if {$levels % $step} {
-        set top [pad ${port}_trunk $top 1 $upper_cell]
-        incr levels
+    # Trunk to a buffer at the port
+    set levels 0
+    if {[llength $tops] > 1} {
+        lassign [grow ${port}_trunk $tops $::env(CTS_UPPER_LEVEL) $::env(CTS_UPPER_LEVEL) 0 0] tops levels
+        if {$levels % $step} {
+            set tops [list [pad ${port}_trunk [lindex $tops 0] 1 $upper_cell]]
+            incr levels
+        }
     }
+    set top [chain ${port}_trunk [lindex $tops 0] $source_x $source_y $spacing]
+    set top [add_driver $port_master ${port}_port [list $top] [list $source_x $source_y]]
     [lindex $top 2] connect $root
-    puts "Clock $port: [llength $gates] gated branches and [llength $free_tops] free roots,\
-        $depth levels deep, trunk $levels levels"
+    puts "Clock $port: [llength $gates] gated branches, free branch $free_levels levels,\
+        trunk $levels levels"
 }
-puts "Clock tree: $tree_buffers buffers"
+puts "Clock tree: $tree_buffers cells, $tree_repeaters of them repeaters"
 legalize $build/5_cts_placement.rpt
 
 # Port budgets count from the built tree.

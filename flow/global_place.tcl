@@ -11,8 +11,12 @@ remove_buffers
 
 set options [list -density $::env(PLACE_DENSITY) \
     -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)]
+# One reweighting pass, whose repair is only looked at and then undone, so
+# timing steers the placement without an extra round of buffers.
 if {$::env(PLACE_TIMING_DRIVEN)} {
-    lappend options -timing_driven
+    lappend options -timing_driven \
+        -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_OVERFLOW) \
+        -keep_resize_below_overflow 0.0
 }
 if {$::env(PLACE_ROUTABILITY)} {
     lappend options -routability_driven

@@ -7,16 +7,20 @@ set_parasitics
 repair_setup
 estimate_parasitics -placement
 
-# Repair
+# Repair. Case analysis holds the scan enable, and repair would then leave
+# its net of thousands of pins unbuffered, so repair sees it free.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell $::env(SCAN_PORT_BUFFER)
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalization; conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
+# improve_placement is left out, since its swaps move repaired cells for wire
+# length alone.
 proc legalize {} {
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
     detailed_placement
-    improve_placement -random_seed $::env(FLOW_SEED)
     optimize_mirroring
     # check_placement stops the run itself on a violation
     check_placement -verbose -report_file_name $::build/4_place_violations.rpt
@@ -25,10 +29,19 @@ legalize
 estimate_parasitics -placement
 
 if {$::env(PLACE_REPAIR_TIMING)} {
+    puts "Before timing repair:"
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
     repair_timing -setup -skip_last_gasp
     legalize
     estimate_parasitics -placement
 }
+
+# Legalization moves some wire buffers off their wires, so a second, short
+# electrical repair follows.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+legalize
+estimate_parasitics -placement
 global_connect
 
 # Reports

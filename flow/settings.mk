@@ -2,7 +2,6 @@
 
 # Run
 FLOW_THREADS = 6
-FLOW_SEED = 1
 
 # Kit
 KIT_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -85,16 +84,20 @@ CLOCK_LAYERS = met3-met4
 PLACE_DENSITY = 0.55
 PLACE_PAD = 1
 PLACE_ROUTABILITY = 0
-# Timing-driven placement spent over 40 minutes in its inner repair passes,
-# each inserting 13,000 buffers, so the repair runs once in the next step.
+# Timing-driven placement kept two inner repair passes of 13,000 buffers each
+# and took over 40 minutes. Once, with its repair undone, it took 35 minutes
+# for 0.4 ns, so repair runs only after global placement.
 PLACE_TIMING_DRIVEN = 0
+PLACE_TIMING_OVERFLOW = 30
 SCAN_CHAINS = 8
 SCAN_CFG_CHAINS = 1
 SCAN_CHAIN_SLACK = 1.1
 SCAN_BAND = 40
 SCAN_PORT_BUFFER = sky130_fd_sc_hd__buf_4
 REPAIR_MAX_FANOUT = 20
-REPAIR_SLEW_MARGIN = 20
+# A 20% slew margin made repair take twice as long and add 1,400 more
+# buffers, for a worse slack (-9.1 against -4.7 ns at ss).
+REPAIR_SLEW_MARGIN = 0
 REPAIR_CAP_MARGIN = 20
-PLACE_REPAIR_TIMING = 0
+PLACE_REPAIR_TIMING = 1
 IMAGE_WIDTH = 1200

@@ -41,15 +41,26 @@ ci: model-check model-check-fault xcheck-rtl xcheck-fault bench-ci ci-flow early
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
-.PHONY: signoff scan-shift xcheck-final
+.PHONY: signoff scan-shift scan-shift-fault xcheck-final
 scan-shift: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
 		$(FLOW_BUILD)/4_1_scan_chains.rpt
+
+# The shift must fail once the first chain is taken one flop longer than built.
+scan-shift-fault: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
+	mkdir -p $(CHECK_BUILD)/scan_shift_fault
+	awk '$$1 == "0" && $$3 ~ /^[0-9]+$$/ { $$3 = $$3 + 1 } { print }' \
+		$(FLOW_BUILD)/4_1_scan_chains.rpt > $(CHECK_BUILD)/scan_shift_fault/chains.rpt
+	if scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift_fault $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
+		$(CHECK_BUILD)/scan_shift_fault/chains.rpt > $(CHECK_BUILD)/scan_shift_fault/run.log 2>&1; then \
+		echo "scan shift passed a chain of the wrong length"; exit 1; \
+	fi
+	grep "SCAN FAIL" $(CHECK_BUILD)/scan_shift_fault/run.log
 
 xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/reset_xcheck.sh $(CHECK_BUILD)/xcheck_final $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 
 signoff: backend
-	$(MAKE) check-floorplan CHECK_DB=$(FLOW_BUILD)/6_final.odb
-	$(MAKE) scan-shift xcheck-final
+	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb
+	$(MAKE) check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
