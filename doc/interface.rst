@@ -384,7 +384,7 @@ Where requests meet
      - The write sees COMMIT as it was before the edge, so it is refused if
        COMMIT was 1.
    * - STATUS W1C on the clock edge at which the block sets that flag
-     - The clear acts once, on the first ``clk`` edge after the handshake
+     - The clear acts once, on the second ``clk`` edge after the handshake
        edge. A flag set on the handshake edge is cleared with the others, and
        one set on the edge of the clear stays 1. Software writes 1 only to
        flags that it has read as 1, so no new error is lost.

@@ -116,7 +116,7 @@ Units and latency
      - Clocks
    * - Input register
      - ``birdwing_ltm``
-     - Registered at the west pins
+     - Pixel and beat flags registered at the west pins
      - 1
    * - Log converter
      - ``ltm_log``
@@ -160,11 +160,16 @@ Units and latency
      - SRAM macro with port and read-data registers, and the clock gate cell
      -
 
-The depth sums to 39. The log converter takes four clocks rather than three
-because its table interpolation and the constant multiply do not fit two
-stages at ss, and the solver gives up the clock. So the latency from input pixel to output pixel is six
-line periods plus 45 clocks, or 3,501 clocks at 576-clock lines, inside the
-window of six lines plus 48 clocks that the sensor's sync timing allows.
+The depth sums to 39. No stream input drives logic beyond its input flop, so the slot
+generator sees each beat a clock after the pins. This costs no latency,
+because pass 1 asks for its column on the edge that starts the slot, from the
+generator's next state, rather than a clock later. The first log stage works
+on the pixel before its slot flag arrives, and the second forces a zero pixel
+where there is no beat. Wide products are split into partial products that
+the next stage sums, so that no stage holds a whole wide multiply. So
+the latency from input pixel to output pixel is six line periods plus 45
+clocks, or 3,501 clocks at 576-clock lines, inside the window of six lines
+plus 48 clocks that the sensor's sync timing allows.
 Nothing stalls, so the latency is fixed.
 
 Box sums
@@ -331,10 +336,11 @@ Three gates, one each for pass 1 (with its four SRAMs), the solver, and pass 2
 free clock. It opens at least one clock before the unit's first SRAM read of a
 line (the read lead plus one slot before its first slot) and closes once the
 last flush slot has left the unit, so the gates are closed in horizontal and
-vertical blanking. With T0 the edge at which a line starts and T1 the edge of
-its last flush slot, the windows are T0 to T1+6 for pass 1, T0+6 to T1+25 for
-the solver and T0+23 to T1+28 for pass 2. Pass 1 takes its enable from ``s_axis_tvalid`` at the port,
-in parallel with the input register.
+vertical blanking. With T0 the edge after a line's first beat reaches the
+pins, or the edge at which a flush line starts, and T1 the edge of its last
+flush slot, the windows are T0 to T1+6 for pass 1, T0+5 to T1+24 for the
+solver and T0+22 to T1+27 for pass 2. Pass 1 takes its enable from the
+registered beat flag of the input register.
 
 The enable registers reset to 1. At power-up the gated units otherwise see no
 clock edge during reset and keep random valid and write controls, which would

@@ -45,11 +45,24 @@ module birdwing_ltm #(
     // Chains are stitched after placement
     assign scan_out = 8'b0;
 
-    // Input register
+    // Input register. The beat flag is cleared in reset, so a beat offered
+    // while rst_n is low never reaches the slot generator.
     reg [19:0] pixel_in;
+    reg        beat_valid;
+    reg        beat_first;
+    reg        beat_last;
 
     always @(posedge clk) begin
-        pixel_in <= s_axis_tdata;
+        if (!rst_n)
+            beat_valid <= 1'b0;
+        else
+            beat_valid <= s_axis_tvalid;
+    end
+
+    always @(posedge clk) begin
+        pixel_in   <= s_axis_tdata;
+        beat_first <= s_axis_tuser;
+        beat_last  <= s_axis_tlast;
     end
 
     // Active parameter set
@@ -97,9 +110,9 @@ module birdwing_ltm #(
     ltm_timing u_timing (
         .clk            (clk),
         .rst_n          (rst_n),
-        .tvalid         (s_axis_tvalid),
-        .tuser          (s_axis_tuser),
-        .tlast          (s_axis_tlast),
+        .tvalid         (beat_valid),
+        .tuser          (beat_first),
+        .tlast          (beat_last),
         .width          (width),
         .height         (height),
         .status_clear   (status_clear),

@@ -4,7 +4,8 @@
 // clocks before its inputs arrive, adds the new row to the column sums,
 // subtracts the row leaving the window and writes the word back two clocks
 // later. The row sums then add each new column sum and drop the one seven
-// slots back.
+// slots back. Squares, where the pass needs them, are carried as two partial
+// products and summed with the column and row updates.
 `default_nettype none
 
 module ltm_boxsum #(
@@ -37,7 +38,6 @@ module ltm_boxsum #(
 
     // With SQUARE_B the b value is the square of in_b, and the history keeps
     // only a, whose square is the b value leaving the window.
-    localparam BV_WIDTH    = SQUARE_B ? 2 * B_WIDTH : B_WIDTH;
     localparam ENTRY_WIDTH = SQUARE_B ? A_WIDTH : A_WIDTH + B_WIDTH;
     localparam HIST_WIDTH  = 7 * ENTRY_WIDTH;
     localparam COLA_LSB    = HIST_WIDTH;
@@ -45,7 +45,9 @@ module ltm_boxsum #(
     localparam USED_WIDTH  = COLB_LSB + COLB_WIDTH;
     localparam WORD_WIDTH  = 32 * MACROS;
     localparam SPARE_WIDTH = WORD_WIDTH - USED_WIDTH;
-    localparam TAG_WIDTH   = 19;
+    localparam TAG_WIDTH   = 26;
+    localparam LOW_WIDTH   = B_WIDTH / 2;
+    localparam HIGH_WIDTH  = B_WIDTH - LOW_WIDTH;
 
     integer i;
     integer j;
@@ -79,7 +81,8 @@ module ltm_boxsum #(
         end
     end
 
-    // The entry travels one-hot, so the selects below are plain AND-OR
+    // The entry travels one-hot, so the selects below are plain AND-OR. The
+    // leaving select is empty in the first row, where the word reads as zeros.
     reg [6:0] entry_select;
 
     always @(*) begin
@@ -88,7 +91,7 @@ module ltm_boxsum #(
     end
 
     always @(posedge clk) begin
-        tag_1 <= {subtract, restart, first, entry_select, address};
+        tag_1 <= {entry_select & {7{~first}}, subtract, restart, first, entry_select, address};
         tag_2 <= tag_1;
         tag_3 <= tag_2;
     end
@@ -98,12 +101,14 @@ module ltm_boxsum #(
     wire       first_3;
     wire       restart_3;
     wire       subtract_3;
+    wire [6:0] leave_3;
 
     assign address_3  = tag_3[8:0];
     assign entry_3    = tag_3[15:9];
     assign first_3    = tag_3[16];
     assign restart_3  = tag_3[17];
     assign subtract_3 = tag_3[18];
+    assign leave_3    = tag_3[25:19];
 
     // Entry leaving the window
     reg [A_WIDTH-1:0] leaving_a;
@@ -111,7 +116,7 @@ module ltm_boxsum #(
     always @(*) begin
         leaving_a = {A_WIDTH{1'b0}};
         for (j = 0; j < 7; j = j + 1)
-            leaving_a = leaving_a | ({A_WIDTH{entry_3[j]}} & read_word[j*ENTRY_WIDTH +: A_WIDTH]);
+            leaving_a = leaving_a | ({A_WIDTH{leave_3[j]}} & read_word[j*ENTRY_WIDTH +: A_WIDTH]);
     end
 
     genvar e;
@@ -124,12 +129,9 @@ module ltm_boxsum #(
     // Stage A: operands, the updated history and the row-sum base
     reg                   column_a;
     reg [8:0]             address_a;
-    reg                   first_a;
     reg                   restart_a;
     reg [A_WIDTH-1:0]     new_a;
-    reg [BV_WIDTH-1:0]    new_b;
     reg [A_WIDTH-1:0]     old_a;
-    reg [BV_WIDTH-1:0]    old_b;
     reg [COLA_WIDTH-1:0]  old_col_a;
     reg [COLB_WIDTH-1:0]  old_col_b;
     reg [HIST_WIDTH-1:0]  history;
@@ -143,7 +145,6 @@ module ltm_boxsum #(
 
     always @(posedge clk) begin
         address_a  <= address_3;
-        first_a    <= first_3;
         restart_a  <= restart_3;
         new_a      <= in_a;
         old_a      <= leaving_a;
@@ -168,22 +169,42 @@ module ltm_boxsum #(
         history <= next_history;
     end
 
+    // Terms of b entering and leaving the column, summed in stage B
+    wire [ROWB_WIDTH-1:0] enter_low;
+    wire [ROWB_WIDTH-1:0] enter_high;
+    wire [ROWB_WIDTH-1:0] leave_low;
+    wire [ROWB_WIDTH-1:0] leave_high;
+
     generate
         if (SQUARE_B) begin : g_square
+            reg [B_WIDTH+LOW_WIDTH-1:0]  new_low;
+            reg [B_WIDTH+HIGH_WIDTH-1:0] new_high;
+            reg [B_WIDTH+LOW_WIDTH-1:0]  old_low;
+            reg [B_WIDTH+HIGH_WIDTH-1:0] old_high;
+
             assign new_entry = in_a;
 
             always @(posedge clk) begin
-                new_b <= in_b * in_b;
-                old_b <= leaving_a * leaving_a;
+                new_low  <= in_b * in_b[LOW_WIDTH-1:0];
+                new_high <= in_b * in_b[B_WIDTH-1:LOW_WIDTH];
+                old_low  <= leaving_a * leaving_a[LOW_WIDTH-1:0];
+                old_high <= leaving_a * leaving_a[B_WIDTH-1:LOW_WIDTH];
             end
+
+            assign enter_low  = {{(ROWB_WIDTH-B_WIDTH-LOW_WIDTH){1'b0}}, new_low};
+            assign enter_high = {{(ROWB_WIDTH-B_WIDTH-B_WIDTH){1'b0}}, new_high, {LOW_WIDTH{1'b0}}};
+            assign leave_low  = {{(ROWB_WIDTH-B_WIDTH-LOW_WIDTH){1'b0}}, old_low};
+            assign leave_high = {{(ROWB_WIDTH-B_WIDTH-B_WIDTH){1'b0}}, old_high, {LOW_WIDTH{1'b0}}};
         end else begin : g_plain
             reg [B_WIDTH-1:0] leaving_b;
+            reg [B_WIDTH-1:0] new_b;
+            reg [B_WIDTH-1:0] old_b;
             integer           n;
 
             always @(*) begin
                 leaving_b = {B_WIDTH{1'b0}};
                 for (n = 0; n < 7; n = n + 1)
-                    leaving_b = leaving_b | ({B_WIDTH{entry_3[n]}} & read_word[n*ENTRY_WIDTH + A_WIDTH +: B_WIDTH]);
+                    leaving_b = leaving_b | ({B_WIDTH{leave_3[n]}} & read_word[n*ENTRY_WIDTH + A_WIDTH +: B_WIDTH]);
             end
 
             assign new_entry = {in_b, in_a};
@@ -192,6 +213,11 @@ module ltm_boxsum #(
                 new_b <= in_b;
                 old_b <= leaving_b;
             end
+
+            assign enter_low  = {{(ROWB_WIDTH-B_WIDTH){1'b0}}, new_b};
+            assign enter_high = {ROWB_WIDTH{1'b0}};
+            assign leave_low  = {{(ROWB_WIDTH-B_WIDTH){1'b0}}, old_b};
+            assign leave_high = {ROWB_WIDTH{1'b0}};
         end
     endgenerate
 
@@ -226,15 +252,16 @@ module ltm_boxsum #(
     // Stage B: column sums, the write-back and the row-sum step.
     // The first row of a pass takes the read word as zeros, so its write
     // clears the history and starts both column sums afresh.
-    wire [A_WIDTH-1:0]    kept_old_a;
-    wire [BV_WIDTH-1:0]   kept_old_b;
+    wire [ROWA_WIDTH-1:0] enter_a;
+    wire [ROWA_WIDTH-1:0] leave_a;
     wire [COLA_WIDTH-1:0] col_a;
     wire [COLB_WIDTH-1:0] col_b;
 
-    assign kept_old_a = first_a ? {A_WIDTH{1'b0}} : old_a;
-    assign kept_old_b = first_a ? {BV_WIDTH{1'b0}} : old_b;
-    assign col_a      = old_col_a + {{(COLA_WIDTH-A_WIDTH){1'b0}}, new_a} - {{(COLA_WIDTH-A_WIDTH){1'b0}}, kept_old_a};
-    assign col_b      = old_col_b + {{(COLB_WIDTH-BV_WIDTH){1'b0}}, new_b} - {{(COLB_WIDTH-BV_WIDTH){1'b0}}, kept_old_b};
+    assign enter_a = {{(ROWA_WIDTH-A_WIDTH){1'b0}}, new_a};
+    assign leave_a = {{(ROWA_WIDTH-A_WIDTH){1'b0}}, old_a};
+    assign col_a   = old_col_a + enter_a[COLA_WIDTH-1:0] - leave_a[COLA_WIDTH-1:0];
+    assign col_b   = old_col_b + enter_low[COLB_WIDTH-1:0] + enter_high[COLB_WIDTH-1:0]
+                   - leave_low[COLB_WIDTH-1:0] - leave_high[COLB_WIDTH-1:0];
 
     generate
         if (SPARE_WIDTH > 0) begin : g_spare
@@ -257,8 +284,8 @@ module ltm_boxsum #(
         end
         restart_b <= restart_a;
         if (column_a) begin
-            step_a <= base_a + {{(ROWA_WIDTH-A_WIDTH){1'b0}}, new_a} - {{(ROWA_WIDTH-A_WIDTH){1'b0}}, kept_old_a};
-            step_b <= base_b + {{(ROWB_WIDTH-BV_WIDTH){1'b0}}, new_b} - {{(ROWB_WIDTH-BV_WIDTH){1'b0}}, kept_old_b};
+            step_a <= base_a + enter_a - leave_a;
+            step_b <= base_b + enter_low + enter_high - leave_low - leave_high;
         end else begin
             step_a <= base_a;
             step_b <= base_b;

@@ -100,12 +100,13 @@ module ltm_log (
 
     integer i;
 
-    // Stage 1: exponent and 16-bit fraction of pixel + 1
+    // Stage 1: exponent and 16-bit fraction of pixel + 1. The pixel is taken
+    // as it stands, because its slot flag arrives with the stage 1 result.
     wire [20:0] plus_one;
     reg  [4:0]  leading;
     wire [20:0] normal;
 
-    assign plus_one = {1'b0, pixel & {20{valid}}} + 21'd1;
+    assign plus_one = {1'b0, pixel} + 21'd1;
 
     always @(*) begin
         leading = 5'd0;
@@ -127,41 +128,49 @@ module ltm_log (
         rest_1     <= normal[13:4];
     end
 
-    // Stage 2: table entry and the step to the next
+    // Stage 2: zero pixel outside the slots, table entry, and the
+    // interpolation product in two halves
+    wire [4:0]  exponent;
+    wire [5:0]  index;
+    wire [9:0]  rest;
     wire [16:0] low;
+    wire [10:0] step;
 
-    assign low = log_table({1'b0, index_1});
+    assign exponent = valid ? exponent_1 : 5'd0;
+    assign index    = valid ? index_1 : 6'd0;
+    assign rest     = valid ? rest_1 : 10'd0;
+    assign low      = log_table({1'b0, index});
+    assign step     = log_step(index);
 
     reg [4:0]  exponent_2;
     reg [15:0] base_2;
-    reg [10:0] step_2;
-    reg [9:0]  rest_2;
+    reg [15:0] rise_low_2;
+    reg [15:0] rise_high_2;
 
     always @(posedge clk) begin
-        exponent_2 <= exponent_1;
-        base_2     <= low[15:0];
-        step_2     <= log_step(index_1);
-        rest_2     <= rest_1;
+        exponent_2  <= exponent;
+        base_2      <= low[15:0];
+        rise_low_2  <= step * rest[4:0];
+        rise_high_2 <= step * rest[9:5];
     end
 
-    // Stage 3: interpolation step, and the table value already scaled by
-    // 3277, so that stage 4 only adds the scaled step
-    wire [20:0] product;
+    // Stage 3: v = 65536 e + T[k] + the interpolation step
+    wire [30:0] value;
 
-    assign product = step_2 * rest_2;
+    assign value = {exponent_2, base_2, 10'd0} + {10'd0, rise_high_2, 5'd0} + {15'd0, rise_low_2};
 
-    reg [32:0] anchor_3;
-    reg [10:0] offset_3;
+    reg [20:0] value_3;
 
     always @(posedge clk) begin
-        anchor_3 <= {exponent_2, base_2} * 12'd3277;
-        offset_3 <= product[20:10];
+        value_3 <= value[30:10];
     end
 
-    // Stage 4: 3277 v / 2^21, clamped
+    // Stage 4: 3277 v / 2^21, clamped, with 3277 = 110011001101b
     wire [32:0] scaled;
 
-    assign scaled = anchor_3 + offset_3 * 12'd3277;
+    assign scaled = {value_3, 11'd0} + {1'b0, value_3, 10'd0} + {4'd0, value_3, 7'd0}
+                  + {5'd0, value_3, 6'd0} + {8'd0, value_3, 3'd0} + {9'd0, value_3, 2'd0}
+                  + {12'd0, value_3};
 
     always @(posedge clk) begin
         luma <= scaled[32] ? 11'd2047 : scaled[31:21];

@@ -343,17 +343,22 @@ module ltm_regs #(
 
     assign commit_clear = clear_first | clear_second;
 
-    // STATUS clear, acting on the first clk edge of its cfg_clk cycle
+    // STATUS clear. The flags are set a clock after their beat reaches the
+    // pins, so the clear acts on the second clk edge of its cfg_clk cycle.
     reg [2:0] clear_seen;
+    reg [2:0] clear_late;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             clear_seen <= 3'd0;
-        else
+            clear_late <= 3'd0;
+        end else begin
             clear_seen <= clear_request;
+            clear_late <= clear_request & ~clear_seen;
+        end
     end
 
-    assign status_clear = clear_request & ~clear_seen;
+    assign status_clear = clear_late;
 
 endmodule
 

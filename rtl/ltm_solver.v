@@ -69,88 +69,104 @@ module ltm_solver (
         valid_0        <= in_image;
     end
 
-    // Stage 1: sums arrive from pass 1
+    // Stage 1: sums arrive from pass 1, and eps N^2 in three partial products
     reg [16:0] sum_1;
     reg [27:0] square_1;
     reg [5:0]  count_1;
-    reg [25:0] regular_low_1;
-    reg [25:0] regular_high_1;
+    reg [23:0] regular_1 [0:2];
     reg [20:0] reciprocal_1;
     reg        valid_1;
 
+    integer p;
+
     always @(posedge clk) begin
-        sum_1          <= sum;
-        square_1       <= square;
-        count_1        <= count_0;
-        regular_low_1  <= epsilon * count_square_0[5:0];
-        regular_high_1 <= epsilon * count_square_0[11:6];
-        reciprocal_1   <= reciprocal_0;
-        valid_1        <= valid_0;
+        sum_1        <= sum;
+        square_1     <= square;
+        count_1      <= count_0;
+        for (p = 0; p < 3; p = p + 1)
+            regular_1[p] <= epsilon * count_square_0[4*p +: 4];
+        reciprocal_1 <= reciprocal_0;
+        valid_1      <= valid_0;
     end
 
-    // Stage 2: partial products, each multiplier split in two, and eps N^2
+    // Stage 2: partial products of S1^2 and N S2, and eps N^2. The mean is
+    // not needed before stage 17, so its product starts a stage later.
     wire [31:0] regular;
 
-    assign regular = {regular_high_1, 6'd0} + {6'd0, regular_low_1};
+    assign regular = {8'd0, regular_1[0]} + {4'd0, regular_1[1], 4'd0} + {regular_1[2], 8'd0};
 
-    reg [25:0] sum_low_2;
-    reg [24:0] sum_high_2;
+    reg [21:0] sum_low_2;
+    reg [20:0] sum_mid_low_2;
+    reg [20:0] sum_mid_high_2;
+    reg [20:0] sum_high_2;
     reg [30:0] scaled_low_2;
     reg [30:0] scaled_high_2;
     reg [31:0] regular_2;
-    reg [28:0] mean_low_2;
-    reg [27:0] mean_high_2;
+    reg [17:0] mean_sum_2;
+    reg [20:0] reciprocal_2;
     reg        valid_2;
 
     always @(posedge clk) begin
-        sum_low_2     <= sum_1 * sum_1[8:0];
-        sum_high_2    <= sum_1 * sum_1[16:9];
-        scaled_low_2  <= square_1 * count_1[2:0];
-        scaled_high_2 <= square_1 * count_1[5:3];
-        regular_2     <= regular;
-        mean_low_2    <= {sum_1, 1'b0} * reciprocal_1[10:0];
-        mean_high_2   <= {sum_1, 1'b0} * reciprocal_1[20:11];
-        valid_2       <= valid_1;
+        sum_low_2       <= sum_1 * sum_1[4:0];
+        sum_mid_low_2   <= sum_1 * sum_1[8:5];
+        sum_mid_high_2  <= sum_1 * sum_1[12:9];
+        sum_high_2      <= sum_1 * sum_1[16:13];
+        scaled_low_2    <= square_1 * count_1[2:0];
+        scaled_high_2   <= square_1 * count_1[5:3];
+        regular_2       <= regular;
+        mean_sum_2      <= {sum_1, 1'b0};
+        reciprocal_2    <= reciprocal_1;
+        valid_2         <= valid_1;
     end
 
-    // Stage 3: S1^2, N S2 and m = 2 S1 / N
-    wire [33:0] sum_square;
+    // Stage 3: N S2 and N S2 + eps N^2, S1^2 in halves, and the partial
+    // products of 2 S1 / N
     wire [33:0] scaled_square;
-    wire [38:0] mean_product;
+    wire [34:0] scaled_total;
 
-    assign sum_square    = {sum_high_2, 9'd0} + {8'd0, sum_low_2};
-    assign scaled_square = {scaled_high_2, 3'd0} + {3'd0, scaled_low_2};
-    assign mean_product  = {mean_high_2, 11'd0} + {10'd0, mean_low_2};
+    assign scaled_square = {3'd0, scaled_low_2} + {scaled_high_2, 3'd0};
+    assign scaled_total  = {4'd0, scaled_low_2} + {1'd0, scaled_high_2, 3'd0} + {3'd0, regular_2};
 
-    reg [33:0] sum_square_3;
+    reg [26:0] sum_low_3;
+    reg [24:0] sum_high_3;
     reg [33:0] scaled_square_3;
-    reg [31:0] regular_3;
-    reg [11:0] mean_3;
+    reg [34:0] scaled_total_3;
+    reg [23:0] mean_low_3;
+    reg [22:0] mean_mid_low_3;
+    reg [22:0] mean_mid_high_3;
+    reg [22:0] mean_high_3;
     reg        valid_3;
 
     always @(posedge clk) begin
-        sum_square_3    <= sum_square;
+        sum_low_3       <= {5'd0, sum_low_2} + {1'd0, sum_mid_low_2, 5'd0};
+        sum_high_3      <= {4'd0, sum_mid_high_2} + {sum_high_2, 4'd0};
         scaled_square_3 <= scaled_square;
-        regular_3       <= regular_2;
-        mean_3          <= mean_product[35:24];
+        scaled_total_3  <= scaled_total;
+        mean_low_3      <= mean_sum_2 * reciprocal_2[5:0];
+        mean_mid_low_3  <= mean_sum_2 * reciprocal_2[10:6];
+        mean_mid_high_3 <= mean_sum_2 * reciprocal_2[15:11];
+        mean_high_3     <= mean_sum_2 * reciprocal_2[20:16];
         valid_3         <= valid_2;
     end
 
-    // Stage 4: D and T
+    // Stage 4: D = N S2 - S1^2, T = D + eps N^2, and the mean product in halves
     reg [33:0] variance_4;
     reg [34:0] total_4;
-    reg [11:0] mean_4;
+    reg [29:0] mean_low_4;
+    reg [27:0] mean_high_4;
     reg        valid_4;
 
     always @(posedge clk) begin
-        variance_4 <= scaled_square_3 - sum_square_3;
-        total_4    <= {1'b0, scaled_square_3} - {1'b0, sum_square_3} + {3'd0, regular_3};
-        mean_4     <= mean_3;
-        valid_4    <= valid_3;
+        variance_4  <= scaled_square_3 - {7'd0, sum_low_3} - {sum_high_3, 9'd0};
+        total_4     <= scaled_total_3 - {8'd0, sum_low_3} - {1'd0, sum_high_3, 9'd0};
+        mean_low_4  <= {6'd0, mean_low_3} + {1'd0, mean_mid_low_3, 6'd0};
+        mean_high_4 <= {5'd0, mean_mid_high_3} + {mean_high_3, 5'd0};
+        valid_4     <= valid_3;
     end
 
     // Stages 5 to 16: one quotient bit each, most significant first. The
-    // remainder stays below T, so twice it fits 36 bits.
+    // remainder stays below T, so twice it fits 36 bits. Stage 5 also
+    // finishes m.
     reg [34:0] remainder [5:16];
     reg [34:0] divisor   [5:16];
     reg [11:0] quotient  [5:16];
@@ -159,14 +175,16 @@ module ltm_solver (
     reg        valid     [5:16];
 
     wire [35:0] trial_first;
+    wire [38:0] mean_product;
 
-    assign trial_first = {2'b0, variance_4} - {1'b0, total_4};
+    assign trial_first  = {2'b0, variance_4} - {1'b0, total_4};
+    assign mean_product = {mean_high_4, 11'd0} + {9'd0, mean_low_4};
 
     always @(posedge clk) begin
         remainder[5] <= trial_first[35] ? {1'b0, variance_4} : trial_first[34:0];
         divisor[5]   <= total_4;
         quotient[5]  <= {11'd0, ~trial_first[35]};
-        mean[5]      <= mean_4;
+        mean[5]      <= mean_product[35:24];
         zero[5]      <= total_4 == 35'd0;
         valid[5]     <= valid_4;
     end
@@ -191,14 +209,14 @@ module ltm_solver (
         end
     endgenerate
 
-    // Stage 17: a, saturated at 2047 and zero when T is zero, and 2048 - a
+    // Stage 17: a, saturated at 2047 and zero when T is zero, and 2048 - a.
+    // Centers outside the image take a = 0 and m = 0, so that b is zero too.
     reg [10:0] coef_17;
     reg [11:0] complement_17;
     reg [11:0] mean_17;
-    reg        valid_17;
 
     always @(posedge clk) begin
-        if (zero[16]) begin
+        if (!valid[16] || zero[16]) begin
             coef_17       <= 11'd0;
             complement_17 <= 12'd2048;
         end else if (quotient[16][11]) begin
@@ -208,29 +226,28 @@ module ltm_solver (
             coef_17       <= quotient[16][10:0];
             complement_17 <= 12'd2048 - {1'b0, quotient[16][10:0]};
         end
-        mean_17  <= mean[16];
-        valid_17 <= valid[16];
+        mean_17 <= valid[16] ? mean[16] : 12'd0;
     end
 
-    // Stage 18: (2048 - a) m
-    wire [22:0] offset;
-
-    assign offset = complement_17 * mean_17;
-
+    // Stage 18: (2048 - a) m in two partial products
     reg [10:0] coef_18;
-    reg [11:0] offset_18;
-    reg        valid_18;
+    reg [17:0] offset_low_18;
+    reg [17:0] offset_high_18;
 
     always @(posedge clk) begin
-        coef_18   <= coef_17;
-        offset_18 <= offset[22:11];
-        valid_18  <= valid_17;
+        coef_18        <= coef_17;
+        offset_low_18  <= complement_17 * mean_17[5:0];
+        offset_high_18 <= complement_17 * mean_17[11:6];
     end
 
-    // Stage 19: zeros for centers outside the image
+    // Stage 19: b = (2048 - a) m / 2048
+    wire [23:0] offset;
+
+    assign offset = {6'd0, offset_low_18} + {offset_high_18, 6'd0};
+
     always @(posedge clk) begin
-        coef_a <= valid_18 ? coef_18 : 11'd0;
-        coef_b <= valid_18 ? offset_18 : 12'd0;
+        coef_a <= coef_18;
+        coef_b <= offset[22:11];
     end
 
 endmodule

@@ -19,7 +19,7 @@ module ltm_timing (
     input  wire [2:0] status_clear,
 
     output reg        pixel_valid,
-    output reg        frame_start,
+    output wire       frame_start,
     output reg  [2:0] status_flags,
     output reg  [7:0] frame_count,
 
@@ -54,14 +54,15 @@ module ltm_timing (
 );
 
     // Tag delays in clocks after the slot starts
-    localparam SOLVER_DELAY = 6;
-    localparam PASS2_DELAY  = 23;
-    localparam COUNT_DELAY  = 28;
-    localparam FINAL_DELAY  = 37;
+    localparam SOLVER_DELAY = 5;
+    localparam PASS2_DELAY  = 22;
+    localparam COUNT_DELAY  = 27;
+    localparam FINAL_DELAY  = 36;
 
     // Slot generator state
     reg        frame_open;
     reg        busy;
+    reg        idle;
     reg        input_line;
     reg        pixel_column;
     reg        line_zero;
@@ -77,19 +78,15 @@ module ltm_timing (
     wire        more_input;
     wire        flush_pending;
     wire        flush_due;
-    wire        last_slot;
     wire        last_pixel;
     wire        before_last_pixel;
-    wire        idle;
 
     assign next_line         = {1'b0, line} + 11'd1;
     assign more_input        = frame_open & (next_line < {1'b0, height});
     assign flush_pending     = frame_open & ~more_input & (next_line < {1'b0, height} + 11'd6);
     assign flush_due         = flush_pending & (since_start == period);
-    assign last_slot         = slot == width + 10'd5;
     assign last_pixel        = slot == width - 10'd1;
     assign before_last_pixel = slot == width - 10'd2;
-    assign idle              = ~busy | last_slot;
 
     // Line starts
     wire new_frame;
@@ -106,10 +103,29 @@ module ltm_timing (
     assign line_start  = beat_start | flush_start;
     assign more_pixels = busy & input_line & pixel_column & ~last_pixel;
 
+    // Unregistered, so that the staging set is copied on the edge after the
+    // frame's first beat at the pins.
+    assign frame_start = new_frame;
+
+    // Slot state after this edge
+    wire       next_busy;
+    wire       next_pixel_column;
+    wire       next_line_zero;
+    wire [9:0] next_slot;
+    wire [2:0] next_line_entry;
+
+    assign next_busy         = line_start | ~idle;
+    assign next_pixel_column = line_start | (busy & pixel_column & ~last_pixel);
+    assign next_line_zero    = line_start ? new_frame : line_zero;
+    assign next_slot         = line_start ? 10'd0 : slot + 10'd1;
+    assign next_line_entry   = ~line_start ? line_entry
+                             : (line_entry == 3'd6) ? 3'd0 : line_entry + 3'd1;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             frame_open    <= 1'b0;
             busy          <= 1'b0;
+            idle          <= 1'b1;
             input_line    <= 1'b0;
             pixel_column  <= 1'b0;
             slot_zero     <= 1'b0;
@@ -122,20 +138,20 @@ module ltm_timing (
             if (new_frame)
                 frame_open <= 1'b1;
 
-            busy          <= line_start | (busy & ~last_slot);
-            pixel_column  <= line_start | (busy & pixel_column & ~last_pixel);
+            busy          <= next_busy;
+            // idle = ~busy | (slot == width + 5), decided a slot ahead
+            idle          <= ~line_start & (idle | (slot == width + 10'd4));
+            pixel_column  <= next_pixel_column;
             slot_zero     <= line_start;
+            line_zero     <= next_line_zero;
+            slot          <= next_slot;
 
             if (line_start) begin
                 input_line  <= beat_start;
-                line_zero   <= new_frame;
-                slot        <= 10'd0;
                 line        <= new_frame ? 10'd0 : next_line[9:0];
                 since_start <= 12'd1;
-            end else begin
-                slot <= slot + 10'd1;
-                if (since_start != 12'hfff)
-                    since_start <= since_start + 12'd1;
+            end else if (since_start != 12'hfff) begin
+                since_start <= since_start + 12'd1;
             end
 
             if (next_input)
@@ -157,26 +173,28 @@ module ltm_timing (
         if (!rst_n) begin
             line_entry   <= 3'd0;
             center_entry <= 3'd1;
-        end else if (line_start) begin
-            line_entry   <= (line_entry == 3'd6) ? 3'd0 : line_entry + 3'd1;
-            center_entry <= (center_entry == 3'd6) ? 3'd0 : center_entry + 3'd1;
+        end else begin
+            line_entry <= next_line_entry;
+            if (line_start)
+                center_entry <= (center_entry == 3'd6) ? 3'd0 : center_entry + 3'd1;
         end
     end
 
-    // Pass 1 reads a clock after the slot starts
+    // Pass 1 asks for its column on the edge that starts the slot, so its
+    // request comes from the next slot state rather than a clock later.
     always @(posedge clk) begin
         if (!rst_n)
             pass1_column <= 1'b0;
         else
-            pass1_column <= busy & pixel_column;
+            pass1_column <= next_busy & next_pixel_column;
     end
 
     always @(posedge clk) begin
-        pass1_address  <= slot[8:0];
-        pass1_first    <= line_zero;
-        pass1_entry    <= line_entry;
-        pass1_restart  <= slot_zero;
-        pass1_subtract <= slot >= 10'd7;
+        pass1_address  <= next_slot[8:0];
+        pass1_first    <= next_line_zero;
+        pass1_entry    <= next_line_entry;
+        pass1_restart  <= line_start;
+        pass1_subtract <= next_slot >= 10'd7;
     end
 
     // Error flags and frame count
@@ -187,7 +205,7 @@ module ltm_timing (
     assign line_error  = (more_pixels & ~tvalid)
                        | (more_pixels & tvalid & (before_last_pixel ? ~tlast : tlast))
                        | (beat_start & tlast);
-    assign blank_error = tvalid & busy & ~last_slot & ~more_pixels;
+    assign blank_error = tvalid & ~idle & ~more_pixels;
     assign frame_error = (new_frame & frame_open & (next_line < {1'b0, height} + 11'd6))
                        | (idle & tvalid & ~tuser & ~more_input)
                        | (more_pixels & tvalid & tuser);
@@ -196,10 +214,8 @@ module ltm_timing (
         if (!rst_n) begin
             status_flags <= 3'd0;
             frame_count  <= 8'd0;
-            frame_start  <= 1'b0;
         end else begin
             status_flags <= (status_flags & ~status_clear) | {frame_error, blank_error, line_error};
-            frame_start  <= new_frame;
             if (new_frame)
                 frame_count <= frame_count + 8'd1;
         end
