@@ -108,3 +108,13 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 49%
      - placement_first
+   * - place-3
+     - bbe0f8a
+     - placement, electrical and timing repair, legalized
+     - -0.21
+     - -0.35
+     - +0.32 (ss), +0.06 (ff)
+     - -
+     - -
+     - 49%, 39,537 cells synthesized
+     - placement_second
