@@ -13,10 +13,11 @@ at ss, 1.60 V, 100 C with 5% OCV.
 ![Placed layout](runs/place.png)
 
 **Status: not signed off.** The full-size design is synthesized, floorplanned,
-scan-stitched and placed. Clock tree, routing, the hand-off views and the
-whole sign-off run are open, and every check that waits for them stands in
-`signoff/pending`. The RTL is not frozen yet. The figures below come from
-commit `565ae17` and later, as each row's run says.
+scan-stitched and placed, and meets the placed timing target at ss. Clock
+tree, routing, the hand-off views and the whole sign-off run are open, and
+every check that waits for them stands in `signoff/pending`. The RTL is not
+frozen yet. The figures below come from commit `bbe0f8a` unless a row's run
+says otherwise.
 
 ## Targets and results
 
@@ -24,15 +25,15 @@ commit `565ae17` and later, as each row's run says.
 |---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | bench `workload`, sign-off `bench` |
 | Latency | 3,456 to 3,504 clocks | 3,501 | bench `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, CI of `bbe0f8a` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
-| Synthesized cells | about 36,000 (at most 72,000) | 37,934 | `synth-ks64` |
-| Setup slack at ss, placed | no worse than -0.64 ns | -9.12 ns, TNS -262 ns, before timing repair | `place-1`, open |
-| Hold slack, placed | not negative | +0.32 ns at ss, +0.06 ns at ff | `place-1` |
-| Starting utilization | 46% | 45.9% | `gpl-ci` |
-| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 814.5 | `gpl-ci` |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,537 | `place-3` |
+| Setup slack at ss, placed | no worse than -0.64 ns | -0.21 ns, TNS -0.35 ns | `place-3` |
+| Hold slack, placed | not negative | +0.32 ns at ss, +0.06 ns at ff | `place-3` |
+| Starting utilization | 46% | 46.0%, 49% after repair | `place-3` |
+| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2 | `place-3` |
 | Insertion delay, skew | at most 3.5 ns, under 0.6 ns | 4.18 to 4.45 ns, 0.27 ns (trial tree, first netlist) | `cts-trial`, open |
-| Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes | sign-off `gatesim`, `full-1` |
+| Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes on the netlist of `565ae17`; not yet rerun on `bbe0f8a` | sign-off `gatesim`, `full-1` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
 records. Flat timing across levels does not apply, since the block has one
@@ -41,11 +42,6 @@ typical-only model and are estimates.
 
 ## What is open
 
-- Placed timing: -9.12 ns at ss after electrical repair, before timing
-  repair (`place-1`). The worst paths cross the pass-2 macro row and run from
-  the west pins to the timing unit through long chains of wire buffers, so
-  the next step is in placement (grouping each unit near its macros and
-  pins), then timing repair.
 - Clock tree: a trial tree on the first netlist reached 4.18 to 4.45 ns of
   insertion at ss against the 3.5 ns target.
 - Routing, fill, GDS, the hand-off views, the whole sign-off run and the kit
