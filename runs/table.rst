@@ -118,3 +118,13 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 49%, 39,537 cells synthesized
      - placement_second
+   * - gatesim-3
+     - bbe0f8a
+     - sign-off gatesim on the synthesized netlist, 12 runs from three random starts and all ones
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 39,537 cells
+     - README

@@ -33,7 +33,7 @@ says otherwise.
 | Starting utilization | 46% | 46.0%, 49% after repair | `place-3` |
 | Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2 | `place-3` |
 | Insertion delay, skew | at most 3.5 ns, under 0.6 ns | 4.18 to 4.45 ns, 0.27 ns (trial tree, first netlist) | `cts-trial`, open |
-| Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes on the netlist of `565ae17`; not yet rerun on `bbe0f8a` | sign-off `gatesim`, `full-1` |
+| Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes on the netlist of `bbe0f8a` | sign-off `gatesim`, run `gatesim-3` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
 records. Flat timing across levels does not apply, since the block has one
