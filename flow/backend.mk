@@ -35,7 +35,7 @@ backend: gds views check-clocks
 
 # 5 Clock tree and timing repair
 $(FLOW_BUILD)/5_cts.stamp: $(FLOW_BUILD)/4_place.odb FORCE
-	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" -- flow/cts.tcl flow/common.tcl \
+	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/cts.tcl flow/common.tcl \
 		flow/settings.mk $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/4_place.odb
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp

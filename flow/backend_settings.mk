@@ -10,18 +10,18 @@ CTS_SCAN_ENABLE = scan_en
 CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Tree levels as cell, fanout and estimated load in pF: the leaves, and every
 # level above them. The wire capacitance is the mean of met3 and met4 at ss.
-CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:32:0.2
-CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:4:0.3
+CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:20:0.2
+CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:4:0.4
 CTS_WIRE_CAP = 0.0002
-CTS_PORT_BUFFER = sky130_fd_sc_hd__clkbuf_16
-# Repeater spacing on long tree wires, and the largest cluster (half
-# perimeter) whose driver stays at its centroid, both in um
-CTS_REPEATER_SPACING = 600
-CTS_CENTROID_SPAN = 200
+CTS_PORT_CELL = sky130_fd_sc_hd__clkinv_16
+# Long tree wires get repeaters at most the spacing apart. A cluster of at
+# most the span (half perimeter, both in um) keeps its driver at its centroid.
+CTS_REPEATER_SPACING = 800
+CTS_CENTROID_SPAN = 300
 # Skew is trimmed with stand buffers of about this delay (ns at ss), where a
 # subtree is early by more than the fraction of one.
 CTS_STAND_DELAY = 0.3
-CTS_BALANCE_FRACTION = 0.6
+CTS_BALANCE_FRACTION = 0.8
 CTS_BALANCE_ROUNDS = 8
 CTS_MACRO_MARGIN = 4
 CTS_SETUP_MARGIN = 0.0
@@ -30,7 +30,9 @@ CTS_REPAIR_TNS = 100
 
 # Routing
 # Layer capacity held back from the global router, as layer and fraction.
-ROUTE_LAYER_ADJUSTMENT = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+# With 0.1 on met3 and met4, 77 gcells over the curve registers overflowed by
+# one track each at 16% mean usage, so those two layers keep their capacity.
+ROUTE_LAYER_ADJUSTMENT = met1 0.45 met2 0.35 met3 0 met4 0
 ROUTE_CONGESTION_ITERATIONS = 50
 ROUTE_REPAIR_TIMING = 1
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -39,8 +41,6 @@ ANTENNA_RATIO_MARGIN = 30
 ANTENNA_ROUTE_ROUNDS = 3
 DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
 	sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-ROUTE_BOTTOM_LAYER = met1
-ROUTE_TOP_LAYER = met4
 ROUTE_SEED = 1
 
 # Finish

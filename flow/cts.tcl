@@ -29,11 +29,11 @@ proc legalize {report} {
 # driving each cluster. A small cluster keeps its driver at its centroid. A
 # large one puts it at the point of its box nearest the clock port, so that
 # every path from the port heads straight for its sinks, and its long wires
-# get repeaters. Each gate moves to its branch root, the free branch root
-# gets a buffer that stands for a gate, and a trunk joins them to a buffer
-# at the port.
+# get repeaters. Each gate moves to its branch root, and a trunk joins the
+# roots to an inverter at the port. Inverters are then added where a subtree
+# would see the clock inverted.
 set stand_master [$db findMaster $::env(CTS_STAND_BUFFER)]
-set port_master [$db findMaster $::env(CTS_PORT_BUFFER)]
+set port_master [$db findMaster $::env(CTS_PORT_CELL)]
 set upper_cell [lindex [split $::env(CTS_UPPER_LEVEL) :] 0]
 set upper_master [$db findMaster $upper_cell]
 set tree_width [expr {max([$stand_master getWidth], [$upper_master getWidth])}]
@@ -143,7 +143,8 @@ proc bisect {entries count limit} {
 }
 
 # A tree cell at the spot, by default that of the entries, driving them; its
-# input as an entry
+# input as an entry. Nets are named apart from their drivers, since a SPEF
+# node net:index is otherwise read as a pin of the instance.
 proc add_driver {master name entries {spot {}}} {
     if {![llength $spot]} {
         set spot [driver_spot $entries]
@@ -153,7 +154,7 @@ proc add_driver {master name entries {spot {}}} {
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm [expr {[inverting $master] ? "Y" : "X"}]] connect $net
     foreach entry $entries {
@@ -166,43 +167,79 @@ proc add_driver {master name entries {spot {}}} {
     return [entry [$inst findITerm A]]
 }
 
-# Repeaters on the wire from a driver at (x, y) to the entry, along an L
-# that leaves the driver upright: the first within reach of the driver, the
-# rest at most the spacing apart. An odd count of inverters would invert
-# the clock, so the one nearest the load is then a stand buffer.
-proc chain {prefix entry x y reach} {
+# Repeaters evenly on the wire from a driver at (x, y) to the entry, at most
+# the spacing apart
+proc chain {prefix entry x y} {
     lassign $entry to_x to_y
-    set rise [expr {abs($to_y - $y)}]
-    set distance [expr {$rise + abs($to_x - $x)}]
-    if {$distance <= $reach} {
-        return $entry
-    }
-    set count [expr {int(ceil(($distance - $reach) / double($::spacing)))}]
+    set distance [expr {abs($to_y - $y) + abs($to_x - $x)}]
+    set count [expr {int(ceil($distance / double($::spacing))) - 1}]
     for {set index $count} {$index >= 1} {incr index -1} {
-        set along [expr {$reach + ($distance - $reach) * ($index - 1) / double($count)}]
-        if {$along <= $rise} {
-            set spot [list $x [expr {$y + ($to_y >= $y ? $along : -$along)}]]
-        } else {
-            set spot [list [expr {$x + ($to_x >= $x ? 1 : -1) * ($along - $rise)}] $to_y]
-        }
-        set master $::upper_master
-        if {$index == $count && $count % 2 && [inverting $master]} {
-            set master $::stand_master
-        }
-        set entry [add_driver $master ${prefix}_repeater_[incr ::tree_repeaters] [list $entry] $spot]
+        set entry [add_driver $::upper_master ${prefix}_repeater_[incr ::tree_repeaters] \
+            [list $entry] [along $x $y $to_x $to_y [expr {$distance * $index / ($count + 1)}]]]
     }
     return $entry
 }
 
+# The point at a distance along an L from (x, y), upright first
+proc along {x y to_x to_y distance} {
+    set rise [expr {abs($to_y - $y)}]
+    if {$distance <= $rise} {
+        return [list $x [expr {$y + ($to_y >= $y ? $distance : -$distance)}]]
+    }
+    return [list [expr {$x + ($to_x >= $x ? 1 : -1) * ($distance - $rise)}] $to_y]
+}
+
+# A tree cell at (x, y) driven from the net; its output net
+proc add_repeater {master name net x y} {
+    lassign [free_spot [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]] x y
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm [expr {[inverting $master] ? "Y" : "X"}]] connect $output
+    incr ::tree_buffers
+    dict set ::tree_cells $name 1
+    return $output
+}
+
+# Trunk from the port cell: the farthest branch root first, each over a
+# line of repeaters that leaves from the nearest point of the trunk so far
+proc trunk {prefix net x y tops} {
+    set nodes [list [list $x $y $net]]
+    set order [lsort -integer -decreasing -index 0 [lmap top $tops {
+        list [expr {abs([lindex $top 0] - $x) + abs([lindex $top 1] - $y)}] $top}]]
+    foreach item $order {
+        lassign [lindex $item 1] to_x to_y iterm
+        set best {}
+        foreach node $nodes {
+            set distance [expr {abs([lindex $node 0] - $to_x) + abs([lindex $node 1] - $to_y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance {*}$node]
+            }
+        }
+        lassign $best distance from_x from_y net
+        set count [expr {int(ceil($distance / double($::spacing))) - 1}]
+        for {set index 1} {$index <= $count} {incr index} {
+            lassign [along $from_x $from_y $to_x $to_y [expr {$distance * $index / ($count + 1)}]] px py
+            set net [add_repeater $::upper_master ${prefix}_repeater_[incr ::tree_repeaters] $net $px $py]
+            lappend nodes [list $px $py $net]
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
 # Levels of drivers over the entries, the first level by the leaf spec and
 # the others by the upper one (each cell:fanout:load), until one driver is
-# left or depth levels are built. A level that would merge too few entries
-# is cut by fanout alone. Long wires get repeaters from the first chained
-# level on. The top drivers' inputs as entries, and the count of levels.
-proc grow {prefix entries leaf upper {depth 0} {first_chained 1}} {
+# left. A level that would merge too few entries is cut by fanout alone, and
+# long wires above the leaves get repeaters. The top driver's input as an
+# entry, and the count of levels.
+proc grow {prefix entries leaf upper} {
     set spec $leaf
     set level 0
-    while {$level == 0 || ([llength $entries] > 1 && ($depth == 0 || $level < $depth))} {
+    while {$level == 0 || [llength $entries] > 1} {
         lassign [split $spec :] cell count limit
         set clusters [bisect $entries $count $limit]
         if {$level && [llength $clusters] > 0.6 * [llength $entries]} {
@@ -213,8 +250,8 @@ proc grow {prefix entries leaf upper {depth 0} {first_chained 1}} {
         foreach cluster $clusters {
             set name ${prefix}_${level}_[llength $drivers]
             set spot [driver_spot $cluster]
-            if {$level >= $first_chained} {
-                set cluster [lmap entry $cluster {chain $name $entry {*}$spot $::spacing}]
+            if {$level} {
+                set cluster [lmap entry $cluster {chain $name $entry {*}$spot}]
             }
             lappend drivers [add_driver $master $name $cluster $spot]
         }
@@ -222,7 +259,7 @@ proc grow {prefix entries leaf upper {depth 0} {first_chained 1}} {
         set spec $upper
         incr level
     }
-    return [list $entries $level]
+    return [list [lindex $entries 0] $level]
 }
 
 # Single-fanout levels on top of a root
@@ -232,6 +269,15 @@ proc pad {prefix root count cell} {
         set root [add_driver $master ${prefix}_pad_[incr ::tree_pads] [list $root]]
     }
     return $root
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            return [$term getNet]
+        }
+    }
+    return NULL
 }
 
 proc sink_entries {net} {
@@ -244,14 +290,9 @@ proc sink_entries {net} {
     return $entries
 }
 
-if {[inverting [$db findMaster [lindex [split $::env(CTS_LEAF_LEVEL) :] 0]]]
-    != [inverting $upper_master]} {
-    fail "the leaf and upper levels of the tree must both invert or both not"
+if {[inverting $stand_master]} {
+    fail "the stand buffer must not invert"
 }
-if {[inverting $stand_master] || [inverting $port_master]} {
-    fail "the stand and port buffers must not invert"
-}
-set step [expr {[inverting $upper_master] ? 2 : 1}]
 
 foreach port $::env(CTS_CLOCK_PORTS) {
     set bterm [$block findBTerm $port]
@@ -260,37 +301,20 @@ foreach port $::env(CTS_CLOCK_PORTS) {
     set source_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set source_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    # Gated branches, grown to one root each
-    set gates {}
+    # Gated branches, each gate beside its branch root
+    set tops {}
     set free {}
-    set free_tops {}
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $::env(CTS_GATE_CELL)} {
-            set gated [[$inst findITerm GCLK] getNet]
-            lassign [grow [$gated getName] [sink_entries $gated] $::env(CTS_LEAF_LEVEL) \
-                $::env(CTS_UPPER_LEVEL)] tops levels
-            lappend gates [list $iterm $gated [lindex $tops 0] $levels]
-        } else {
+        if {[[$inst getMaster] getName] ne $::env(CTS_GATE_CELL)} {
             lappend free [entry $iterm]
+            continue
         }
-    }
-
-    if {[llength $free]} {
-        lassign [grow ${port}_free $free $::env(CTS_LEAF_LEVEL) $::env(CTS_UPPER_LEVEL)] \
-            free_tops free_levels
-    }
-
-    # Each gate beside its branch root, and, where there are gates, the free
-    # root behind a buffer that stands for one. Branches are padded only to
-    # the clock's sense, since the skew trim evens them out.
-    set tops {}
-    foreach gate $gates {
-        lassign $gate iterm gated top levels
-        set top [pad [$gated getName] $top [expr {$levels % $step}] $upper_cell]
+        set gated [[$inst findITerm GCLK] getNet]
+        lassign [grow [$gated getName] [sink_entries $gated] $::env(CTS_LEAF_LEVEL) \
+            $::env(CTS_UPPER_LEVEL)] top levels
         [lindex $top 2] connect $gated
-        set inst [$iterm getInst]
         set box [$inst getBBox]
         lassign [free_spot [expr {[lindex $top 0] - [$box getDX] / 2}] \
             [expr {[lindex $top 1] - [$box getDY] / 2}]] x y
@@ -300,51 +324,126 @@ foreach port $::env(CTS_CLOCK_PORTS) {
         dict set tree_cells [$inst getName] 1
         lappend tops [entry $iterm]
     }
-    set index 0
-    foreach top $free_tops {
-        set name ${port}_free_[incr index]
-        set top [pad $name $top [expr {$free_levels % $step}] $upper_cell]
-        if {[llength $gates]} {
-            set top [add_driver $stand_master ${name}_stand [list $top]]
-        }
+
+    # Free branch
+    if {[llength $free]} {
+        lassign [grow ${port}_free $free $::env(CTS_LEAF_LEVEL) $::env(CTS_UPPER_LEVEL)] \
+            top levels
         lappend tops $top
+        puts "Clock $port: free branch $levels levels"
     }
 
-    # Trunk to a buffer at the port
-    set levels 0
-    if {[llength $tops] > 1} {
-        lassign [grow ${port}_trunk $tops $::env(CTS_UPPER_LEVEL) $::env(CTS_UPPER_LEVEL) 0 0] tops levels
-        if {$levels % $step} {
-            set tops [list [pad ${port}_trunk [lindex $tops 0] 1 $upper_cell]]
-            incr levels
+    # Port cell and trunk
+    set inst [odb::dbInst_create $block $port_master ${port}_port]
+    lassign [free_spot [expr {$source_x - [$port_master getWidth] / 2}] $source_y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set tree_cells ${port}_port 1
+    incr tree_buffers
+    [$inst findITerm A] connect $root
+    set net [odb::dbNet_create $block ${port}_port_net]
+    $net setSigType CLOCK
+    [$inst findITerm [expr {[inverting $port_master] ? "Y" : "X"}]] connect $net
+    trunk ${port}_trunk $net $source_x $source_y $tops
+}
+
+# Sense. A clock gate whose clock pin sees the clock inverted, and then
+# each subtree whose sinks all do, gets one more inverter at its input,
+# from the top down, until every sink sees the clock upright.
+proc sense {net inverted} {
+    set senses {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $::tree_cells $name]} {
+            lappend senses $inverted
+            continue
+        }
+        set below [sense [output_net $inst] [expr {$inverted ^ [inverting [$inst getMaster]]}]]
+        if {[[$inst getMaster] getName] eq $::env(CTS_GATE_CELL)} {
+            set below [expr {$inverted ? "gate" : [lsort -unique [concat $below 0]]}]
+        }
+        dict set ::node_sense $name $below
+        lappend senses {*}$below
+    }
+    return [lsort -unique $senses]
+}
+
+proc correct {net} {
+    set added 0
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || ![dict exists $::node_sense $name]} continue
+        set below [dict get $::node_sense $name]
+        if {$below in {1 gate}} {
+            set top [pad ${name}_sense [entry $iterm] 1 $::upper_cell]
+            [lindex $top 2] connect $net
+            incr added
+        } elseif {[llength $below] > 1} {
+            incr added [correct [output_net [$iterm getInst]]]
         }
     }
-    set top [chain ${port}_trunk [lindex $tops 0] $source_x $source_y $spacing]
-    set top [add_driver $port_master ${port}_port [list $top] [list $source_x $source_y]]
-    [lindex $top 2] connect $root
-    puts "Clock $port: [llength $gates] gated branches, free branch $free_levels levels,\
-        trunk $levels levels"
+    return $added
 }
+
+foreach port $::env(CTS_CLOCK_PORTS) {
+    set root [[$block findBTerm $port] getNet]
+    set added 0
+    while {1} {
+        set node_sense [dict create]
+        sense $root 0
+        set count [correct $root]
+        if {!$count} break
+        incr added $count
+    }
+    puts "Clock $port: $added inverters for the sense"
+}
+
 puts "Clock tree: $tree_buffers cells, $tree_repeaters of them repeaters"
 legalize $build/5_cts_placement.rpt
 
 # Port budgets count from the built tree.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
-estimate_parasitics -placement
+
+proc report_summary {title} {
+    puts "== $title"
+    foreach scene {ss ff} {
+        puts [format "%s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+}
+
+# Late arrival at the registers and SRAM pins, and at the gates, by clock
+proc report_insertion {} {
+    set latencies [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend latencies [get_property $clock name] [get_property $pin arrival_max_rise]
+        }
+    }
+    dict for {clock values} $latencies {
+        set values [lsort -real $values]
+        puts [format "clock %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $clock \
+            [llength $values] [lindex $values 0] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+    foreach gate [get_cells * -filter "ref_name == $::env(CTS_GATE_CELL)"] {
+        set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        puts [format "gate %s: clock pin at %.3f ns" [get_full_name $gate] \
+            [get_property $pin arrival_max_rise]]
+    }
+}
 
 # Skew
 # A subtree whose latest sink is early by more than part of a stand buffer's
-# delay gets stand buffers at its input, top-down, one level a round.
-proc output_net {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            return [$term getNet]
-        }
-    }
-    return NULL
-}
-
+# delay gets stand buffers at its input, top-down, one level a round. The
+# trim reads global-route parasitics, since the placement estimate misses
+# the detours round the macros, 0.1 to 0.4 ns a branch on this die.
 proc latest_below {net} {
     if {[dict exists $::latest [$net getName]]} {
         return [dict get $::latest [$net getName]]
@@ -405,6 +504,15 @@ proc balance_round {unit fraction target} {
     return $padded
 }
 
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_to $build/5_cts_untrimmed.rpt {
+    report_insertion
+}
+
 # The clocks are related, so all of them aim at the latest sink of any
 # before trimming.
 set target 0.0
@@ -412,45 +520,21 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set target [expr {max($target, [get_property $pin arrival_max_rise])}]
 }
 for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    global_route -start_incremental
     set padded [balance_round $::env(CTS_STAND_DELAY) $::env(CTS_BALANCE_FRACTION) $target]
     puts "Skew round $round: $padded stand buffers"
+    if {$padded} {
+        legalize $build/5_cts_placement.rpt
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
     if {!$padded} break
-    estimate_parasitics -placement
 }
-legalize $build/5_cts_placement.rpt
+report_to $build/5_cts_trimmed.rpt {
+    report_insertion
+}
 estimate_parasitics -placement
 
-proc report_summary {title} {
-    puts "== $title"
-    foreach scene {ss ff} {
-        puts [format "%s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    }
-}
-
-# Late arrival at the registers and SRAM pins, and at the gates, by clock
-proc report_insertion {} {
-    set latencies [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        foreach clock [get_property $pin clocks] {
-            dict lappend latencies [get_property $clock name] [get_property $pin arrival_max_rise]
-        }
-    }
-    dict for {clock values} $latencies {
-        set values [lsort -real $values]
-        puts [format "clock %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $clock \
-            [llength $values] [lindex $values 0] [lindex $values end] \
-            [expr {[lindex $values end] - [lindex $values 0]}]]
-    }
-    foreach gate [get_cells * -filter "ref_name == $::env(CTS_GATE_CELL)"] {
-        set pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-        puts [format "gate %s: clock pin at %.3f ns" [get_full_name $gate] \
-            [get_property $pin arrival_max_rise]]
-    }
-}
 report_summary "before repair"
 report_insertion
 

@@ -29,6 +29,22 @@ proc report_summary {title} {
     }
 }
 
+# Late arrival at the registers and SRAM pins, by clock
+proc report_insertion {} {
+    set latencies [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend latencies [get_property $clock name] [get_property $pin arrival_max_rise]
+        }
+    }
+    dict for {clock values} $latencies {
+        set values [lsort -real $values]
+        puts [format "clock %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $clock \
+            [llength $values] [lindex $values 0] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+}
+
 # Overflow left after a global route, from the router's final congestion table
 proc overflow {log} {
     set total ""
@@ -61,6 +77,7 @@ route_globally $build/6_1_congestion.rpt -congestion_iterations $::env(ROUTE_CON
 estimate_parasitics -global_routing
 report_to $build/6_1_global_route.rpt {
     report_summary "global route"
+    report_insertion
 }
 
 # Repair against global-route parasitics
@@ -74,6 +91,7 @@ if {$::env(ROUTE_REPAIR_TIMING)} {
     estimate_parasitics -global_routing
     report_to $build/6_1_global_route_repair.rpt {
         report_summary "global route, repaired"
+        report_insertion
     }
 }
 
@@ -99,9 +117,7 @@ place_decap
 write_stage 6_1_global_route
 
 # Detailed route
-set route_options [list -output_drc $build/6_route_drc.rpt \
-    -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) -top_routing_layer $::env(ROUTE_TOP_LAYER) \
-    -or_seed $::env(ROUTE_SEED) -verbose 1]
+set route_options [list -output_drc $build/6_route_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
 detailed_route {*}$route_options
 
 # Long nets can break the antenna rule again once routed. The diodes need

@@ -60,7 +60,16 @@ scan-shift-fault: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/reset_xcheck.sh $(CHECK_BUILD)/xcheck_final $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 
-signoff: backend
-	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb
-	$(MAKE) check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# Every own check and the sign-off command run, even after a failure, and
+# the target fails at the end if any of them did.
+OWN_CHECKS := check-clocks check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault
+
+signoff: gds views
+	@failed=""; \
+	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb \
+		|| failed="$$failed check-floorplan"; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
