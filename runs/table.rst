@@ -128,3 +128,23 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 39,537 cells
      - README
+   * - cts-3
+     - a556ecf
+     - clock tree, setup and hold repair
+     - -0.12
+     - -0.15
+     - +0.20 (ss), +0.05 (ff)
+     - -
+     - -
+     - insertion 2.78-3.64 ns (clk), skew 0.87 ns
+     - route_first
+   * - route-3
+     - a556ecf
+     - global route with repair, antennas, detailed route; stopped in the antenna reroute
+     - -0.12 (global route)
+     - -0.77
+     - +0.27 (ss), +0.05 (ff)
+     - 0 (77 with 0.1 on met3 and met4)
+     - 0 after the first detailed route
+     - insertion 3.26-3.68 ns (clk), skew 0.43 ns
+     - route_first

@@ -32,7 +32,7 @@ says otherwise.
 | Hold slack, placed | not negative | +0.32 ns at ss, +0.06 ns at ff | `place-3` |
 | Starting utilization | 46% | 46.0%, 49% after repair | `place-3` |
 | Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2 | `place-3` |
-| Insertion delay, skew | at most 3.5 ns, under 0.6 ns | 4.18 to 4.45 ns, 0.27 ns (trial tree, first netlist) | `cts-trial`, open |
+| Insertion delay, skew | at most 3.5 ns, under 0.6 ns | 3.26 to 3.68 ns, 0.43 ns (clk, global-route estimates) | `route-3`, open |
 | Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes on the netlist of `bbe0f8a` | sign-off `gatesim`, run `gatesim-3` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
@@ -42,14 +42,19 @@ typical-only model and are estimates.
 
 ## What is open
 
-- Clock tree: a trial tree on the first netlist reached 4.18 to 4.45 ns of
-  insertion at ss against the 3.5 ns target.
-- Routing, fill, GDS, the hand-off views, the whole sign-off run and the kit
-  update ECO.
+- Clock tree: insertion at ss reads 3.26 to 3.68 ns on clk and 3.37 to
+  3.61 ns on cfg_clk against 3.5 ns, with 0.43 ns of skew, at global-route
+  estimates (`route-3`). The gated pass-2 branch sets the latest arrival.
+- Routing: the first detailed route of the placed design reached zero
+  violations, and its antenna reroute was stopped before it ended
+  (`route-3`). Fill, GDS, the hand-off views, the own checks on the final
+  netlist and the whole sign-off run have not run on this design, so
+  `make signoff` has not yet run end to end. The RTL is not frozen.
 - Two mutants survive with no port-level test that sees them: the reset of
   a coefficient tag in the timing unit, whose stale value leaves the solver
   before pass 2 reads it, and a constant in the pass-2 gate's closing count,
-  which only keeps the gate open longer.
+  which only keeps the gate open longer. Both change only internal state or
+  power, and the bench may not reach inside the design.
 
 ## Layout of the repository
 
