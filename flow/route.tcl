@@ -121,11 +121,14 @@ set route_options [list -output_drc $build/6_route_drc.rpt -or_seed $::env(ROUTE
 detailed_route {*}$route_options
 
 # Long nets can break the antenna rule again once routed. The diodes need
-# free sites, so the decap makes way for them and closes up behind.
+# free sites, so the decap makes way for them and closes up behind. On a
+# detailed route the repair takes one iteration a round (GRT-0121): in
+# route-3 its second iteration re-legalized about 50,000 cells and rerouted
+# 11,863 nets, and the next detailed route began at 83,792 violations.
 for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
     if {![check_antennas]} break
     remove_fillers
-    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 \
         -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     place_decap
     detailed_route {*}$route_options
@@ -141,9 +144,15 @@ report_to $build/6_route.rpt {
     puts "routed [expr {$routed ? "yes" : "no"}]"
     report_design_area
 }
-if {$violations || $antennas || !$routed} {
+# Router violations or open nets stop the flow. Antenna violations left
+# after the last round are reported here and judged by sign-off's antenna
+# check, so that the design still reaches GDS and every other check.
+if {$violations || !$routed} {
     write_stage 6_route_failed
     fail "routing left $violations router violations and $antennas antenna violations (routed: $routed)"
+}
+if {$antennas} {
+    utl::warn FLW 2 "$antennas antenna violations left after $::env(ANTENNA_ROUTE_ROUNDS) rounds, see $build/6_route_antennas.rpt"
 }
 write_stage 6_route
 

@@ -3,6 +3,8 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/birdwing_ltm.toml
 SIGNOFF_CORES ?= 8
+# --record on a release run writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CHECK_BUILD := build/checks
 
 .PHONY: model-check model-check-fault xcheck-rtl xcheck-fault bench-ci early ci
@@ -71,5 +73,5 @@ signoff: gds views
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
