@@ -80,12 +80,17 @@ $(VIEW_FILES) &: $(VIEWS_BUILD)/views.stamp
 		&& VIEW_CORNER=ff $(OPENROAD) -log $(VIEWS_BUILD)/views_ff.log flow/views.tcl \
 		|| { rm -f $(VIEW_FILES); exit 1; }
 
-# Clock check on the extracted views
+# Clock check on the extracted views. Both corners run, and the target
+# fails after them if either did.
 check-clocks: $(VIEW_FILES)
+	@failed=""; \
 	CLOCK_CORNER=ss CLOCK_SPEF=$(VIEWS_BUILD)/$(SYNTH_TOP)_$(VIEW_NAME_SS).spef \
-		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ss.log scripts/check_clocks.tcl
+		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ss.log scripts/check_clocks.tcl \
+		|| failed="$$failed ss"; \
 	CLOCK_CORNER=ff CLOCK_SPEF=$(VIEWS_BUILD)/$(SYNTH_TOP)_$(VIEW_NAME_FF).spef \
-		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ff.log scripts/check_clocks.tcl
+		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ff.log scripts/check_clocks.tcl \
+		|| failed="$$failed ff"; \
+	if [ -n "$$failed" ]; then echo "check_clocks failed at:$$failed"; exit 1; fi
 
 # The check must fail when the skew limit is tightened below the tree's own.
 check-clocks-fault: $(VIEW_FILES)

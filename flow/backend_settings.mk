@@ -10,8 +10,12 @@ CTS_SCAN_ENABLE = scan_en
 CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Tree levels as cell, fanout and estimated load in pF: the leaves, and every
 # level above them. The wire capacitance is the mean of met3 and met4 at ss.
-CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:20:0.2
-CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:4:0.4
+# Leaves of 24 sinks and 0.25 pF and upper levels of 6 and 0.5 pF took the
+# latest sink at global route from 3.649 to 3.484 ns against the 20, 0.2, 4
+# and 0.4 of cts-3 (trials on the place-3 database); fanout 8 at 0.6 pF above
+# leaves of 20 gained nothing, since the load limit cut the clusters first.
+CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:24:0.25
+CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:6:0.5
 CTS_WIRE_CAP = 0.0002
 CTS_PORT_CELL = sky130_fd_sc_hd__clkinv_16
 # Long tree wires get repeaters at most the spacing apart. A cluster of at
