@@ -24,10 +24,11 @@ VIEW_FILES := $(foreach name,$(VIEW_NAMES),$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).l
 	$(VIEWS_BUILD)/$(SYNTH_TOP).pin_order.cfg
 export CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: cts route finish gds views backend check-clocks check-clocks-fault
+.PHONY: cts route eco finish gds views backend check-clocks check-clocks-fault
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEW_FILES)
@@ -49,10 +50,21 @@ $(FLOW_BUILD)/6_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl || { rm -f $@; exit 1; }
 
+# Engineering change on the routed database
+$(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
+	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
+		flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
+
+$(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
+	ECO_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log flow/eco.tcl \
+		&& ECO_STEP=repair $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl \
+		&& ECO_STEP=check $(OPENROAD) -log $(FLOW_BUILD)/6_eco_check.log flow/eco.tcl \
+		|| { rm -f $@; exit 1; }
+
 # Fill, final database and DEF
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_route.odb FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Finish -- flow/finish.tcl flow/common.tcl \
-		$(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/6_route.odb
+		$(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/6_eco.odb
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/6_final.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl \

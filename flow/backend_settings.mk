@@ -47,6 +47,14 @@ DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
 	sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
 ROUTE_SEED = 1
 
+# Engineering change
+# Repair on extracted parasitics after routing, at both corners. The setup
+# margin covers the gap between the stage's own extraction and sign-off's.
+ECO_SLEW_MARGIN = 10
+ECO_CAP_MARGIN = 10
+ECO_SETUP_MARGIN = 0.03
+ECO_HOLD_MARGIN = 0.05
+
 # Finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
 	sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
