@@ -176,7 +176,21 @@ puts [format "ECO: %d new cells, %d resized or moved, %d removed, %d nets to rou
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+proc overflow {log} {
+    set total ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> count]} {
+            set total $count
+        }
+    }
+    if {$total eq ""} {
+        fail "no congestion report from the global router"
+    }
+    return $total
+}
+utl::teeStringBegin
+global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+set congestion [overflow [utl::teeStringEnd]]
 place_decap
 
 # Nets without wires: the changed ones, and nets of a single pin, which stay so
@@ -189,8 +203,16 @@ puts "ECO: $unrouted nets without wires"
 set route_options [list -output_drc $build/6_eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
 detailed_route {*}$route_options
 
-# Antennas on the rerouted nets, one repair a round as in the route stage
-for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
+# Antennas on the rerouted nets, one repair a round as in the route stage.
+# The detailed router refuses guides from a global route with overflow
+# (DRT-0352, seen on a trial database), so then the rounds are left out and
+# the antennas go to sign-off's check.
+set rounds $::env(ANTENNA_ROUTE_ROUNDS)
+if {$congestion} {
+    utl::warn FLW 4 "global route left $congestion overflow; no antenna rounds after the ECO route"
+    set rounds 0
+}
+for {set round 0} {$round < $rounds} {incr round} {
     if {![check_antennas]} break
     remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
@@ -215,4 +237,5 @@ report_to $build/6_eco.rpt {
         $new_cells $moved_cells $removed_cells [dict size $changed]]
     puts "router violations $violations"
     puts "antenna violations $antennas"
+    puts "global route overflow $congestion, antenna rounds $rounds"
 }
