@@ -25,7 +25,10 @@ if [ "$count" -ne 8 ]; then
     exit 1
 fi
 
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY='#0' -o "$out/scan_shift.vvp" -s scan_shift_tb \
+# Every flop's output changes one unit after its clock, so that the clock
+# tree's buffers, which have no delay in these models, cannot race the shift.
+# With no delay the chains read one flop short behind some branches.
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY='#1' -o "$out/scan_shift.vvp" -s scan_shift_tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/sram_model.v" "$netlist" tests/scan_shift_tb.v
 vvp -n "$out/scan_shift.vvp" $lengths | tee "$out/scan_shift.log"
 grep -q '^SCAN PASS' "$out/scan_shift.log"

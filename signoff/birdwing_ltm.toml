@@ -38,3 +38,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after the floorplan and are stitched after global placement"
+
+# Constant outputs and unread inputs that the register map calls for
+# (Birdwing-LTM interface, Registers and Ports)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[28]", "s_axil_rdata[29]", "s_axil_rdata[31]"]
+reason = "no register has bits 28, 29 or 31 set: ID reads 0x4C54 in [31:16], and every other register is narrower than 26 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2) only, so bit 0 is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+         "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register field lies above bit 25 (GEOMETRY HEIGHT ends at bit 25); writes to those bits are ignored"

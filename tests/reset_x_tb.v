@@ -61,9 +61,13 @@ module reset_x_tb;
         .scan_out       (scan_out)
     );
 
+    // scan_out is left out: in the netlist each bit is the last flop of a
+    // scan chain, a data register without reset whose value is free until
+    // the pipeline writes it, and in functional mode the pin carries no
+    // meaning. In the RTL the pins are tied low.
     wire [63:0] outputs = {m_axis_tdata, m_axis_tvalid, m_axis_tuser, m_axis_tlast,
                            s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid,
-                           s_axil_arready, s_axil_rresp, s_axil_rvalid, scan_out};
+                           s_axil_arready, s_axil_rresp, s_axil_rvalid};
 
     integer cycle;
     integer unknown;

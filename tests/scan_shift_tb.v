@@ -67,6 +67,7 @@ module scan_shift_tb;
     integer longest;
     integer errors;
     integer seen;
+    integer value;
     reg [31:0] lfsr;
 
     initial begin
@@ -77,14 +78,15 @@ module scan_shift_tb;
             length[chain] = -1;
             sent[chain] = 0;
         end
-        if (!$value$plusargs("length0=%d", length[0])) length[0] = -1;
-        if (!$value$plusargs("length1=%d", length[1])) length[1] = -1;
-        if (!$value$plusargs("length2=%d", length[2])) length[2] = -1;
-        if (!$value$plusargs("length3=%d", length[3])) length[3] = -1;
-        if (!$value$plusargs("length4=%d", length[4])) length[4] = -1;
-        if (!$value$plusargs("length5=%d", length[5])) length[5] = -1;
-        if (!$value$plusargs("length6=%d", length[6])) length[6] = -1;
-        if (!$value$plusargs("length7=%d", length[7])) length[7] = -1;
+        // Icarus takes only a plain variable as the target of $value$plusargs.
+        if ($value$plusargs("length0=%d", value)) length[0] = value;
+        if ($value$plusargs("length1=%d", value)) length[1] = value;
+        if ($value$plusargs("length2=%d", value)) length[2] = value;
+        if ($value$plusargs("length3=%d", value)) length[3] = value;
+        if ($value$plusargs("length4=%d", value)) length[4] = value;
+        if ($value$plusargs("length5=%d", value)) length[5] = value;
+        if ($value$plusargs("length6=%d", value)) length[6] = value;
+        if ($value$plusargs("length7=%d", value)) length[7] = value;
         for (chain = 0; chain < 8; chain = chain + 1) begin
             if (length[chain] < 1 || length[chain] > 3000) begin
                 $display("SCAN FAIL: no valid length for chain %0d", chain);
