@@ -91,10 +91,12 @@ through global placement with the floorplan and scan check, and the early
 sign-off of the placed database.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, then
-`make cts`, `make route`, `make eco`, `make finish`, `make gds` and
-`make views`. The `eco` stage extracts the routed database at both corners,
-repairs slew, capacitance, setup and hold against those parasitics with every
-untouched cell locked, and reroutes only the nets that changed. Each
+`make cts`, `make route`, `make finish`, `make gds` and `make views`.
+`make eco` is a trial stage outside that chain: it extracts the routed
+database at both corners, repairs against those parasitics with every
+untouched cell locked, and reroutes only the nets that changed. Its first run
+on the design (`eco-1`) made setup worse, so the final database comes from
+the route. Each
 stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes. `make signoff` builds every stage, runs the
 project's own checks (scan shift through every chain, the four-state reset
