@@ -148,3 +148,43 @@ wires before routing. A dash means the stage does not give the figure.
      - 0 after the first detailed route
      - insertion 3.26-3.68 ns (clk), skew 0.43 ns
      - route_first
+   * - cts-4
+     - c70a17b
+     - clock tree (leaves 24/0.25 pF, upper 6/0.5 pF), setup and hold repair
+     - -0.11
+     - -0.22
+     - +0.21 (ss), +0.05 (ff)
+     - -
+     - -
+     - insertion 3.10-3.48 ns (clk, global route), skew 0.39 ns
+     - full_pass
+   * - route-4
+     - c70a17b
+     - global route with repair, antennas, detailed route, three antenna rounds
+     - -0.15 (global route)
+     - -0.77
+     - +0.31 (ss), +0.05 (ff)
+     - 0
+     - 0, antennas 0
+     - insertion 3.09-3.50 ns (clk, global route), skew 0.41 ns
+     - full_pass
+   * - full-2
+     - c70a17b
+     - fill, GDS, views, own checks, sign-off (extracted); make signoff from a fresh clone
+     - -0.130 (extracted)
+     - -0.149
+     - +0.303 (ss), +0.029 (ff)
+     - -
+     - 79 npc.2 in the GDS
+     - 49.5%, insertion 3.33 ns (clk, ss), skew 0.56 ns
+     - full_pass
+   * - eco-1
+     - defbce3
+     - trial post-route repair on a copy of route-4; not adopted
+     - -3.004 (extracted)
+     - -210
+     - +0.322 (ss), +0.054 (ff)
+     - 2,315
+     - 0, antennas 39
+     - 276 cells added
+     - full_pass

@@ -10,14 +10,17 @@ size sit behind a 32-bit AXI4-Lite slave on a half-rate configuration clock.
 The block is one flat hard macro on sky130hd with ten 512x32 SRAMs, signed off
 at ss, 1.60 V, 100 C with 5% OCV.
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/route.png)
 
-**Status: not signed off.** The full-size design is synthesized, floorplanned,
-scan-stitched and placed, and meets the placed timing target at ss. Clock
-tree, routing, the hand-off views and the whole sign-off run are open, and
-every check that waits for them stands in `signoff/pending`. The RTL is not
-frozen yet. The figures below come from commit `bbe0f8a` unless a row's run
-says otherwise.
+**Status: not signed off; RTL frozen.** The full-size design has run through
+every stage to GDS and the hand-off views, and `make signoff` has run end to
+end from a fresh clone (`full-2`, commit `c70a17b`). Sign-off passes every
+check but four, each listed with its figure in `signoff/pending`: npc.2
+spacing in the GDS, setup at ss on three endpoints of one input path, clock
+slew at tt on 34 leaf pins, and data slew after routing. The RTL is frozen at
+`bbe0f8a` (`runs/rtl_freeze.rst`). Figures below come from `full-2` unless a
+row's run says otherwise; `full-3` repeats the sign-off on the same databases
+with the own-check fixes.
 
 ## Targets and results
 
@@ -25,31 +28,39 @@ says otherwise.
 |---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | bench `workload`, sign-off `bench` |
 | Latency | 3,456 to 3,504 clocks | 3,501 | bench `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, CI of `bbe0f8a` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
-| Synthesized cells | about 36,000 (at most 72,000) | 39,537 | `place-3` |
-| Setup slack at ss, placed | no worse than -0.64 ns | -0.21 ns, TNS -0.35 ns | `place-3` |
-| Hold slack, placed | not negative | +0.32 ns at ss, +0.06 ns at ff | `place-3` |
-| Starting utilization | 46% | 46.0%, 49% after repair | `place-3` |
-| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2 | `place-3` |
-| Insertion delay, skew | at most 3.5 ns, under 0.6 ns | 3.26 to 3.68 ns, 0.43 ns (clk, global-route estimates) | `route-3`, open |
-| Gate-level bench, synthesized netlist | every run from random and all-ones starts | passes on the netlist of `bbe0f8a` | sign-off `gatesim`, run `gatesim-3` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `full-2` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage`, `full-2` and CI |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,527 (37,569 logic, 6,906 registers) | sign-off `size`, `full-2` |
+| Setup slack, func | not negative | ss -0.130 ns (3 endpoints, TNS -0.149 ns), tt +3.574 ns, ff +4.879 ns | sign-off `slack`, `full-2`, open |
+| Hold slack, func | not negative | ss +0.303 ns, tt +0.098 ns, ff +0.029 ns | sign-off `slack`, `full-2` |
+| Utilization | 46% at the floorplan | 46.0%, 49.5% final | `full-2` |
+| Die, core | | 3,283.23 x 2,188.82 um, core 3,223.22 x 2,148.80 um | `full-2` |
+| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts in the final netlist | `full-2`, `full-3` |
+| Insertion delay | at most 3.5 ns at ss | clk 3.327 ns, cfg_clk 3.346 ns (ff 1.291, 1.328) | own clock check, `full-2` |
+| Clock skew | under 0.6 ns | clk 0.557 ns, cfg_clk 0.271 ns at ss | own clock check, `full-2` |
+| Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | `route-4`, sign-off `routing`, `antenna` |
+| DRC, LVS | clean | LVS clean; DRC 79 npc.2 | sign-off `drc`, `lvs`, `full-2`, DRC open |
+| Power, IR drop | | 170.0 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | sign-off `power`, `ir`, `full-2` |
+| Gate-level bench | every run on the final netlist | passes | sign-off `gatesim`, `full-2` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
-records. Flat timing across levels does not apply, since the block has one
-level. Figures that depend on the SRAM's timing or power rest on its
-typical-only model and are estimates.
+records, and `runs/full_pass.rst` holds the report lines of this pass. Flat
+timing across levels does not apply, since the block has one level. Figures
+that depend on the SRAM's timing or power rest on its typical-only model and
+are estimates.
 
 ## What is open
 
-- Clock tree: insertion at ss reads 3.26 to 3.68 ns on clk and 3.37 to
-  3.61 ns on cfg_clk against 3.5 ns, with 0.43 ns of skew, at global-route
-  estimates (`route-3`). The gated pass-2 branch sets the latest arrival.
-- Routing: the first detailed route of the placed design reached zero
-  violations, and its antenna reroute was stopped before it ended
-  (`route-3`). Fill, GDS, the hand-off views, the own checks on the final
-  netlist and the whole sign-off run have not run on this design, so
-  `make signoff` has not yet run end to end. The RTL is not frozen.
+- `signoff/pending` lists the four sign-off misses of `full-2`: 79 npc.2
+  errors on sky130_fd_sc_hd__and2_0 cells beside fill, decap or taps; setup
+  -0.130 ns at ss from `s_axil_araddr[5]` to `s_axil_rdata[9]_reg`; clock
+  slew 338 ps against 150 ps at tt on 34 of 6,906 clock pins; data slew over
+  0.75 ns on 1,555 pins at ss and 26 at tt.
+- Post-route repair: the trial stage `make eco` made timing worse (`eco-1`,
+  setup -3.0 ns once extracted), since repair saw no wires on the nets it
+  made, and its global route on the routed database overflowed. It is kept
+  outside the chain; the slew and setup misses wait for a working repair on
+  the routed database.
 - Two mutants survive with no port-level test that sees them: the reset of
   a coefficient tag in the timing unit, whose stale value leaves the solver
   before pass 2 reads it, and a constant in the pass-2 gate's closing count,
@@ -96,11 +107,14 @@ Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, then
 database at both corners, repairs against those parasitics with every
 untouched cell locked, and reroutes only the nets that changed. Its first run
 on the design (`eco-1`) made setup worse, so the final database comes from
-the route. Each
-stage writes a database under `build/birdwing_ltm/` and reruns only when the
+the route. Each stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes. `make signoff` builds every stage, runs the
 project's own checks (scan shift through every chain, the four-state reset
 check on the final netlist, the floorplan and scan check, clock insertion and
-skew at each corner) and then `signoff run signoff/birdwing_ltm.toml`.
+skew at each corner) and then `signoff run signoff/birdwing_ltm.toml`;
+`make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. It
+fails at the end if any of them failed. From an empty build folder it took
+about three and a half hours on this machine (`full-2`), two of them in detailed routing
+and its antenna rounds.
 
-CI's run of `make ci` took 7.4 minutes on this machine.
+CI's run of `make ci` took 6.8 minutes on this machine (commit `defbce3`).
