@@ -162,4 +162,29 @@ route.
 Sign-off (full-3)
 -----------------
 
-See the end of this record once the run is in.
+``make signoff SIGNOFF_FLAGS=--record`` on the same databases at ``0e049dc``
+rebuilt only the views (the same figures) and ran every own check and the
+sign-off command; make returned 0. Own checks: scan shift ``SCAN PASS: 8
+chains, longest 866, 1122 cycles``, its fault run failed as it must; the
+four-state reset check ``XCHECK PASS`` on the final netlist, and its run
+without reset failed as it must; floorplan and clock checks as in ``full-2``.
+Sign-off, which wrote ``runs/signoff.csv``:
+
+::
+
+   PASS  structure    7 of 7 items passed, 20 s
+   PASS  equiv        6 of 6 items passed, 37 s
+   PASS  gatesim      24 of 24 items passed, 572 s
+   PASS  lvs          10 of 10 items passed, 995 s
+   OPEN  drc          3 of 4 items passed, 1813 s
+           fail rule/npc.2: 79 of 'npc.2 : min. npc spacing ... 0.27um' at (2302.22, 1627.76) ...
+           note: black boxes, not checked inside: sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+           note: density was not checked
+   OPEN  slack        setup/func/ss_100C_1v60: -0.12978 ns, 3 of 14316 endpoints miss
+   OPEN  clocks       slew/func/tt_025C_1v80: 338.13 ps (at most 150); 34 of 6906 pins over
+   OPEN  electrical   slew/func/ss_100C_1v60: 1555 pins over; worst _51576_/B1 1.433 ns
+   SIGNOFF OPEN birdwing_ltm (not signed off): 25 passed; open: drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The drc check took 30 minutes of the 32-minute run. Not run in this pass: the
+release bars (``--release``), and any check of the SRAM's inside, which
+sign-off reads as a black box.

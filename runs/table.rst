@@ -188,3 +188,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0, antennas 39
      - 276 cells added
      - full_pass
+   * - full-3
+     - 0e049dc
+     - own checks and recorded sign-off on the full-2 databases; SIGNOFF OPEN, 25 passed
+     - -0.130 (extracted)
+     - -0.149
+     - +0.303 (ss), +0.029 (ff)
+     - -
+     - 79 npc.2 in the GDS
+     - 49.5%, runs/signoff.csv
+     - full_pass

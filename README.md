@@ -19,8 +19,10 @@ check but four, each listed with its figure in `signoff/pending`: npc.2
 spacing in the GDS, setup at ss on three endpoints of one input path, clock
 slew at tt on 34 leaf pins, and data slew after routing. The RTL is frozen at
 `bbe0f8a` (`runs/rtl_freeze.rst`). Figures below come from `full-2` unless a
-row's run says otherwise; `full-3` repeats the sign-off on the same databases
-with the own-check fixes.
+row's run says otherwise. `full-3` (commit `0e049dc`) repeated `make signoff`
+on the same databases with the own-check fixes: every own check passed, and
+`signoff run --record` gave SIGNOFF OPEN with 25 checks passed and the four
+misses pending; its figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
