@@ -117,3 +117,4 @@ clean-flow:
 
 include scripts/checks.mk
 include flow/backend.mk
+include flow/update.mk

@@ -8,13 +8,16 @@ CTS_CLOCK_PORTS = clk cfg_clk
 CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 CTS_SCAN_ENABLE = scan_en
 CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
-# Tree levels as cell, fanout and estimated load in pF: the leaves, and every
-# level above them. The wire capacitance is the mean of met3 and met4 at ss.
-# Leaves of 24 sinks and 0.25 pF and upper levels of 6 and 0.5 pF took the
-# latest sink at global route from 3.649 to 3.484 ns against the 20, 0.2, 4
-# and 0.4 of cts-3 (trials on the place-3 database); fanout 8 at 0.6 pF above
-# leaves of 20 gained nothing, since the load limit cut the clusters first.
-CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:24:0.25
+# Tree levels as cell, fanout and estimated load in pF, and for the leaves a
+# reach in um from the driver to its farthest sink. The leaves are sized for
+# the 150 ps clock slew at tt. clkinv_16's table there gives 11 ps plus
+# 0.63 ns/pF, and 0.22 pF of load as estimated at ss is about 0.2 pF at tt,
+# so 135 ps at the driver. A leaf net may run on met1 and met2, and beyond
+# 200 um its resistance added up to 200 ps at the far sinks (full-2), so a
+# wider leaf is split among siblings at their own sinks (trials in the clock
+# slew record). Upper levels of 6 and 0.5 pF took the latest sink at global
+# route from 3.649 to 3.484 ns against the 4 and 0.4 of cts-3.
+CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:24:0.22:200
 CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:6:0.5
 CTS_WIRE_CAP = 0.0002
 CTS_PORT_CELL = sky130_fd_sc_hd__clkinv_16
@@ -28,7 +31,9 @@ CTS_STAND_DELAY = 0.3
 CTS_BALANCE_FRACTION = 0.8
 CTS_BALANCE_ROUNDS = 8
 CTS_MACRO_MARGIN = 4
-CTS_SETUP_MARGIN = 0.0
+# Setup is repaired to 0.5 ns, the slack wanted after routing, so that the
+# kit update's 12% more met1 to met3 capacitance is taken by a small ECO.
+CTS_SETUP_MARGIN = 0.5
 CTS_HOLD_MARGIN = 0.05
 CTS_REPAIR_TNS = 100
 
@@ -39,6 +44,12 @@ CTS_REPAIR_TNS = 100
 ROUTE_LAYER_ADJUSTMENT = met1 0.45 met2 0.35 met3 0 met4 0
 ROUTE_CONGESTION_ITERATIONS = 50
 ROUTE_REPAIR_TIMING = 1
+# Extracted wire capacitance ran 13% over the global-route estimate on the
+# median net and 30% at the 90th percentile (route-4 slew violators against
+# sign-off's extraction), so repair at global route aims 25% under the limit.
+# Nets longer than the wire limit get repeaters, which also spares diodes.
+ROUTE_SLEW_MARGIN = 25
+ROUTE_MAX_WIRE_LENGTH = 1000
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_RATIO_MARGIN = 30
@@ -48,12 +59,18 @@ DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 \
 ROUTE_SEED = 1
 
 # Engineering change
-# Repair on extracted parasitics after routing, at both corners. The setup
-# margin covers the gap between the stage's own extraction and sign-off's.
+# Repair on the stage's own extraction of the routed database, at both
+# corners. That extraction read ss setup 15 ps worse than sign-off's on
+# route-4 (-0.145 against -0.130 ns), and the setup margin covers it.
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.05
+ECO_REPAIR_TNS = 100
+# The incremental global route of the changed nets runs among the routed
+# wires. It overflowed by 3,400 with the route stage's adjustments and by
+# 3,033 without them (eco-2), so the ECO holds no capacity back.
+ECO_LAYER_ADJUSTMENT = met1 0 met2 0 met3 0 met4 0
 
 # Finish
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \

@@ -42,6 +42,8 @@ set tree_buffers 0
 set tree_repeaters 0
 set tree_cells [dict create]
 set tree_pads 0
+set tree_parts 0
+set siblings {}
 set spacing [expr {$::env(CTS_REPEATER_SPACING) * $dbu}]
 set centroid_span [expr {$::env(CTS_CENTROID_SPAN) * $dbu}]
 
@@ -128,18 +130,29 @@ proc load {entries} {
     return [expr {$pins + $::wire_cap * max($ux - $lx + $uy - $ly, $star / 2.0)}]
 }
 
-# Clusters of at most count entries and limit pF, cut at the median across
-# the longer side of their bounding box
-proc bisect {entries count limit} {
+# Farthest entry from the driver, by Manhattan distance
+proc reach {entries} {
+    lassign [driver_spot $entries] cx cy
+    set far 0
+    foreach entry $entries {
+        set far [expr {max($far, abs([lindex $entry 0] - $cx) + abs([lindex $entry 1] - $cy))}]
+    }
+    return $far
+}
+
+# Clusters of at most count entries, limit pF and a reach in um, cut at the
+# median across the longer side of their bounding box
+proc bisect {entries count limit {far 1e9}} {
     if {[llength $entries] == 1
-        || ([llength $entries] <= $count && [load $entries] <= $limit)} {
+        || ([llength $entries] <= $count && [load $entries] <= $limit
+            && [reach $entries] <= $far * $::dbu)} {
         return [list $entries]
     }
     lassign [box $entries] lx ly ux uy
     set sorted [lsort -integer -index [expr {$ux - $lx >= $uy - $ly ? 0 : 1}] $entries]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $limit] \
-        [bisect [lrange $sorted $half end] $count $limit]]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $count $limit $far] \
+        [bisect [lrange $sorted $half end] $count $limit $far]]
 }
 
 # A tree cell at the spot, by default that of the entries, driving them; its
@@ -234,13 +247,17 @@ proc trunk {prefix net x y tops} {
 # Levels of drivers over the entries, the first level by the leaf spec and
 # the others by the upper one (each cell:fanout:load), until one driver is
 # left. A level that would merge too few entries is cut by fanout alone, and
-# long wires above the leaves get repeaters. The top driver's input as an
-# entry, and the count of levels.
+# long wires above the leaves get repeaters. A leaf wider than the leaf
+# reach is split among siblings, each at its own sinks, which join its
+# driver's input net once the tree stands. The long wire then runs on the
+# upper net, which the router keeps to the clock layers, where a leaf net may
+# take met1 and met2. The top driver's input as an entry, and the count of
+# levels.
 proc grow {prefix entries leaf upper} {
     set spec $leaf
     set level 0
     while {$level == 0 || [llength $entries] > 1} {
-        lassign [split $spec :] cell count limit
+        lassign [split $spec :] cell count limit far
         set clusters [bisect $entries $count $limit]
         if {$level && [llength $clusters] > 0.6 * [llength $entries]} {
             set clusters [bisect $entries $count 1e9]
@@ -252,8 +269,21 @@ proc grow {prefix entries leaf upper} {
             set spot [driver_spot $cluster]
             if {$level} {
                 set cluster [lmap entry $cluster {chain $name $entry {*}$spot}]
+                lappend drivers [add_driver $master $name $cluster $spot]
+                continue
             }
-            lappend drivers [add_driver $master $name $cluster $spot]
+            set parts [expr {$far eq "" ? [list $cluster] : [bisect $cluster $count $limit $far]}]
+            lassign $spot spot_x spot_y
+            set parts [lsort -real -index 0 [lmap part $parts {
+                lassign [centroid $part] part_x part_y
+                list [expr {abs($part_x - $spot_x) + abs($part_y - $spot_y)}] $part
+            }]]
+            set first [add_driver $master $name [lindex $parts 0 1] $spot]
+            foreach item [lrange $parts 1 end] {
+                set sibling [add_driver $master ${name}_part_[incr ::tree_parts] [lindex $item 1]]
+                lappend ::siblings [list [lindex $first 2] [lindex $sibling 2]]
+            }
+            lappend drivers $first
         }
         set entries $drivers
         set spec $upper
@@ -346,6 +376,16 @@ foreach port $::env(CTS_CLOCK_PORTS) {
     [$inst findITerm [expr {[inverting $port_master] ? "Y" : "X"}]] connect $net
     trunk ${port}_trunk $net $source_x $source_y $tops
 }
+
+# Leaf siblings
+foreach pair $siblings {
+    lassign $pair first sibling
+    if {[$first getNet] eq "NULL"} {
+        fail "leaf driver [[$first getInst] getName] has no input net"
+    }
+    $sibling connect [$first getNet]
+}
+puts "Clock tree: [llength $siblings] leaves split by reach"
 
 # Sense. A clock gate whose clock pin sees the clock inverted, and then
 # each subtree whose sinks all do, gets one more inverter at its input,

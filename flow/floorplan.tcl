@@ -51,6 +51,10 @@ set aspect $::env(DIE_ASPECT)
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [snap_up [expr {sqrt($core_target / $aspect)}] $row_height]
 set core_width [snap_up [expr {$core_height * $aspect}] $site_width]
+if {$::env(CORE_ROWS) ne ""} {
+    set core_height [expr {$::env(CORE_ROWS) * $row_height}]
+    set core_width [expr {$::env(CORE_SITES) * $site_width}]
+}
 
 # The die is exactly 3:2, on a 0.02 um step in height.
 set margin $::env(CORE_MARGIN)

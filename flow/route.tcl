@@ -80,25 +80,61 @@ report_to $build/6_1_global_route.rpt {
     report_insertion
 }
 
-# Repair against global-route parasitics
-if {$::env(ROUTE_REPAIR_TIMING)} {
+# Timing repair keeps the electrical repair's buffers, and a second
+# electrical pass follows it: in route-4, buffers that setup repair removed
+# or cloned left 51 nets over the slew limit at this very estimate.
+proc repair_route {title report} {
     global_route -start_incremental
-    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
-    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+    repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+        -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
-    legalize $build/6_1_placement.rpt
-    route_globally $build/6_1_congestion_repair.rpt -end_incremental
+    repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    legalize $::build/6_1_placement.rpt
+    route_globally $::build/6_1_congestion_repair.rpt -end_incremental
     estimate_parasitics -global_routing
-    report_to $build/6_1_global_route_repair.rpt {
-        report_summary "global route, repaired"
+    report_to $report {
+        report_summary $title
         report_insertion
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
     }
+}
+
+proc diodes {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Repair against global-route parasitics. Long nets are cut into repeated
+# stretches first, since a buffer near a far pin is cheaper than the string
+# of diodes that the antenna rule otherwise calls for.
+if {$::env(ROUTE_REPAIR_TIMING)} {
+    repair_route "global route, repaired" $build/6_1_global_route_repair.rpt
 }
 
 # Antennas
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
     -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 legalize $build/6_1_placement.rpt
+puts "antenna diodes after global route: [diodes]"
+
+# The diodes load the nets they protect, so the last repair before detailed
+# routing runs with them in place, and a last antenna round covers the nets
+# that it made.
+if {$::env(ROUTE_REPAIR_TIMING)} {
+    repair_route "global route, diodes in, repaired" $build/6_1_global_route_diodes.rpt
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+        -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    legalize $build/6_1_placement.rpt
+    puts "antenna diodes after the last repair: [diodes]"
+}
 
 # Decap in the free sites, ahead of detailed routing, since decap added after
 # routing can break spacing to the wires. The filler only closes every gap

@@ -18,12 +18,14 @@ SRAM_LEF = build/kit/$(SRAM_MASTER).lef
 SRAM_GATE_AREA = 0.06
 
 # The cells that the kit update withdraws are barred from the start, with the
-# platform's probe and low-power cells.
+# platform's probe and low-power cells. and2_0 has its NPC 0.16 um from its
+# edge, so beside a decap or any of ten logic masters with NPC on the edge it
+# breaks npc.2 (0.27 um); and2_1 has the same footprint and no such notch.
 DONT_USE = sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* \
 	sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__clkbuf_1 \
 	sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__fa_1 \
 	sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-	sky130_fd_sc_hd__lpflow_*
+	sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 TIE_CELL = sky130_fd_sc_hd__conb_1
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 PLACE_SITE = unithd
@@ -42,8 +44,12 @@ SYNTH_FLOP_DONT_USE = sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sedf* \
 	sky130_fd_sc_hd__dfs* sky130_fd_sc_hd__dfb*
 
 # Floorplan
+# The core was sized at 46% utilization and 3:2 and frozen at RTL freeze as
+# rows and sites (3,223.22 x 2,148.80 um), so that later netlists keep the outline.
 CORE_UTILIZATION = 46
 DIE_ASPECT = 1.5
+CORE_SITES = 7007
+CORE_ROWS = 790
 CORE_MARGIN = 20
 MACRO_HALO = 10
 MACRO_GAP = 60

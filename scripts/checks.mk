@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CHECK_BUILD := build/checks
 
-.PHONY: model-check model-check-fault xcheck-rtl xcheck-fault bench-ci early ci
+.PHONY: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci early ci
 
 # Reference model self-test, and the generated cases against a fresh run
 model-check:
@@ -39,11 +39,17 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/4_1_global_place.odb \
 		--out build/signoff/early -j $(SIGNOFF_CORES)
 
-ci: model-check model-check-fault xcheck-rtl xcheck-fault bench-ci ci-flow early
+# Clock-gate windows at the gate cells and SRAM macros, on the RTL and on the
+# final netlist. The sign-off bench may not look inside the design, so this
+# bench of its own does.
+gate-window:
+	tb/gate_window.sh $(CHECK_BUILD)/gate_window rtl
+
+ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci ci-flow early
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
-.PHONY: signoff scan-shift scan-shift-fault xcheck-final
+.PHONY: signoff scan-shift scan-shift-fault xcheck-final gate-window-final
 scan-shift: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
 		$(FLOW_BUILD)/4_1_scan_chains.rpt
@@ -59,12 +65,16 @@ scan-shift-fault: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	fi
 	grep "SCAN FAIL" $(CHECK_BUILD)/scan_shift_fault/run.log
 
+gate-window-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
+	tb/gate_window.sh $(CHECK_BUILD)/gate_window_final $(FLOW_BUILD)/views/$(SYNTH_TOP).v
+
 xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/reset_xcheck.sh $(CHECK_BUILD)/xcheck_final $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
-OWN_CHECKS := check-clocks check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault
+OWN_CHECKS := check-clocks check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault \
+	gate-window-final
 
 signoff: gds views
 	@failed=""; \

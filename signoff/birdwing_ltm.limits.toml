@@ -73,3 +73,9 @@ min = 1.0
 figure = "bench_latency_clocks"
 min = 3456                        # six lines of 576 clocks
 max = 3504                        # plus at most 48 clocks
+
+# Outline: the 3:2 rectangle that 46% starting utilization gives at RTL freeze (die 3,283 x 2,189 um)
+[[goal]]
+figure = "die_area_um2"
+min = 7040000                     # 2% either side of 7.186 mm2
+max = 7330000

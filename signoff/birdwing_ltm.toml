@@ -6,10 +6,14 @@ patience = 4
 # cfg_clk is divided from clk outside the block with aligned rising edges
 related_clocks = [["clk", "cfg_clk"]]
 
+# The build folder can be pointed elsewhere (-D build=...) to judge a trial database
+[vars]
+build = "build/birdwing_ltm"
+
 [files]
-synth = "build/birdwing_ltm/1_synth.v"
-odb = "build/birdwing_ltm/6_final.odb"
-gds = "build/birdwing_ltm/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -56,3 +60,10 @@ what = "unread_input"
 names = ["s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
          "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "no writable register field lies above bit 25 (GEOMETRY HEIGHT ends at bit 25); writes to those bits are ignored"
+
+# The clock-gate window bench must fail with the pass-2 gate held open in blanking
+[[fault]]
+name = "gate_open_in_blanking"
+patch = "tests/faults/gate_open_in_blanking.patch"
+command = "tb/gate_window.sh build/checks/gate_window_fault rtl"
+says = "pass 2 enable 1 after edge"
