@@ -26,9 +26,12 @@ KIT_BUILD := build/kit
 OPENROAD := openroad -no_init -no_splash -exit
 STAMP := python3 flow/stamp.py
 CHECK_DB ?= $(FLOW_BUILD)/4_place.odb
+# A start database, when given, holds every macro to its place there.
+CHECK_START ?=
+CHECK_FAULT_DIR ?= $(FLOW_BUILD)/fault
 
 .PHONY: kit synth floorplan pdn global-place place ci-flow check-floorplan \
-	check-floorplan-fault clean-flow
+	check-floorplan-fault check-floorplan-start-fault clean-flow
 .PHONY: FORCE
 FORCE:
 
@@ -89,8 +92,8 @@ $(FLOW_BUILD)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/image.py
 	openroad -python flow/image.py $(FLOW_BUILD)/4_place.odb $@ $(IMAGE_WIDTH)
 
 # Checks
-check-floorplan: $(CHECK_DB)
-	openroad -python scripts/check_floorplan.py $(CHECK_DB) flow/settings.mk
+check-floorplan: $(CHECK_DB) $(CHECK_START)
+	openroad -python scripts/check_floorplan.py $(CHECK_DB) flow/settings.mk $(CHECK_START)
 
 # The check must fail on a database with a rotated macro and a pin moved to
 # the wrong edge.
@@ -105,6 +108,20 @@ check-floorplan-fault: $(CHECK_DB)
 	grep "^FAIL" $(FLOW_BUILD)/fault/check.log
 	grep -q "^FAIL  pass . orientation" $(FLOW_BUILD)/fault/check.log
 	grep -q "^FAIL  pixel input pins" $(FLOW_BUILD)/fault/check.log
+
+# Against its start, the check must fail on a copy with one macro moved by
+# two sites.
+check-floorplan-start-fault: $(CHECK_DB) $(CHECK_START)
+	test -n "$(CHECK_START)"
+	mkdir -p $(CHECK_FAULT_DIR)
+	CHECK_DB=$(CHECK_DB) FAULT_DB=$(CHECK_FAULT_DIR)/moved.odb \
+		$(OPENROAD) -log $(CHECK_FAULT_DIR)/make_moved.log scripts/check_floorplan_moved.tcl
+	if openroad -python scripts/check_floorplan.py $(CHECK_FAULT_DIR)/moved.odb flow/settings.mk \
+		$(CHECK_START) > $(CHECK_FAULT_DIR)/check_moved.log 2>&1; then \
+		echo "check_floorplan passed a database with a moved macro"; exit 1; \
+	fi
+	grep "^FAIL" $(CHECK_FAULT_DIR)/check_moved.log
+	grep -q "^FAIL  .* as at the start" $(CHECK_FAULT_DIR)/check_moved.log
 
 ci-flow:
 	$(MAKE) global-place

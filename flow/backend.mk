@@ -50,15 +50,12 @@ $(FLOW_BUILD)/6_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl || { rm -f $@; exit 1; }
 
-# Engineering change on the routed database, a trial stage outside the
-# chain: finish reads the route. In its first run on the design (eco-1) it
-# cleared the slew misses at its own estimate but left setup at -3.0 ns and
-# 1,207 slew, capacitance and fanout misses once extracted, since repair saw no
-# wires on the nets it made (EST-0027), and its global route overflowed, so
-# 39 antenna violations were left.
+# Engineering change on the routed database: repair against the stage's own
+# extraction, with only the changed nets routed again. The check session
+# extracts the result and fails it where any figure came out worse.
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
-		flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
+		flow/eco_check.tcl flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
 
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 	ECO_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log flow/eco.tcl \
@@ -67,9 +64,9 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 		|| { rm -f $@; exit 1; }
 
 # Fill, final database and DEF
-$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_route.odb FORCE
+$(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Finish -- flow/finish.tcl flow/common.tcl \
-		$(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/6_route.odb
+		$(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/6_eco.odb
 
 $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def &: $(FLOW_BUILD)/6_final.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/6_final.log flow/finish.tcl \

@@ -13,10 +13,10 @@ CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # the 150 ps clock slew at tt. clkinv_16's table there gives 11 ps plus
 # 0.63 ns/pF, and 0.22 pF of load as estimated at ss is about 0.2 pF at tt,
 # so 135 ps at the driver. A leaf net may run on met1 and met2, and beyond
-# 200 um its resistance added up to 200 ps at the far sinks (full-2), so a
-# wider leaf is split among siblings at their own sinks (trials in the clock
-# slew record). Upper levels of 6 and 0.5 pF took the latest sink at global
-# route from 3.649 to 3.484 ns against the 4 and 0.4 of cts-3.
+# 200 um its resistance added up to 200 ps at the far sinks (full-2), so no
+# sink lies further than that from its leaf driver (trials in the clock slew
+# record). Upper levels of 6 and 0.5 pF took the latest sink at global route
+# from 3.649 to 3.484 ns against the 4 and 0.4 of cts-3.
 CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:24:0.22:200
 CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:6:0.5
 CTS_WIRE_CAP = 0.0002

@@ -42,8 +42,6 @@ set tree_buffers 0
 set tree_repeaters 0
 set tree_cells [dict create]
 set tree_pads 0
-set tree_parts 0
-set siblings {}
 set spacing [expr {$::env(CTS_REPEATER_SPACING) * $dbu}]
 set centroid_span [expr {$::env(CTS_CENTROID_SPAN) * $dbu}]
 
@@ -247,18 +245,19 @@ proc trunk {prefix net x y tops} {
 # Levels of drivers over the entries, the first level by the leaf spec and
 # the others by the upper one (each cell:fanout:load), until one driver is
 # left. A level that would merge too few entries is cut by fanout alone, and
-# long wires above the leaves get repeaters. A leaf wider than the leaf
-# reach is split among siblings, each at its own sinks, which join its
-# driver's input net once the tree stands. The long wire then runs on the
-# upper net, which the router keeps to the clock layers, where a leaf net may
-# take met1 and met2. The top driver's input as an entry, and the count of
-# levels.
+# long wires above the leaves get repeaters. Leaves are also held to the leaf
+# reach, so that long wires run on the upper nets, which the router keeps to
+# the clock layers, where a leaf net may take met1 and met2. The top driver's
+# input as an entry, and the count of levels.
 proc grow {prefix entries leaf upper} {
     set spec $leaf
     set level 0
     while {$level == 0 || [llength $entries] > 1} {
         lassign [split $spec :] cell count limit far
-        set clusters [bisect $entries $count $limit]
+        if {$far eq ""} {
+            set far 1e9
+        }
+        set clusters [bisect $entries $count $limit $far]
         if {$level && [llength $clusters] > 0.6 * [llength $entries]} {
             set clusters [bisect $entries $count 1e9]
         }
@@ -269,21 +268,8 @@ proc grow {prefix entries leaf upper} {
             set spot [driver_spot $cluster]
             if {$level} {
                 set cluster [lmap entry $cluster {chain $name $entry {*}$spot}]
-                lappend drivers [add_driver $master $name $cluster $spot]
-                continue
             }
-            set parts [expr {$far eq "" ? [list $cluster] : [bisect $cluster $count $limit $far]}]
-            lassign $spot spot_x spot_y
-            set parts [lsort -real -index 0 [lmap part $parts {
-                lassign [centroid $part] part_x part_y
-                list [expr {abs($part_x - $spot_x) + abs($part_y - $spot_y)}] $part
-            }]]
-            set first [add_driver $master $name [lindex $parts 0 1] $spot]
-            foreach item [lrange $parts 1 end] {
-                set sibling [add_driver $master ${name}_part_[incr ::tree_parts] [lindex $item 1]]
-                lappend ::siblings [list [lindex $first 2] [lindex $sibling 2]]
-            }
-            lappend drivers $first
+            lappend drivers [add_driver $master $name $cluster $spot]
         }
         set entries $drivers
         set spec $upper
@@ -376,16 +362,6 @@ foreach port $::env(CTS_CLOCK_PORTS) {
     [$inst findITerm [expr {[inverting $port_master] ? "Y" : "X"}]] connect $net
     trunk ${port}_trunk $net $source_x $source_y $tops
 }
-
-# Leaf siblings
-foreach pair $siblings {
-    lassign $pair first sibling
-    if {[$first getNet] eq "NULL"} {
-        fail "leaf driver [[$first getInst] getName] has no input net"
-    }
-    $sibling connect [$first getNet]
-}
-puts "Clock tree: [llength $siblings] leaves split by reach"
 
 # Sense. A clock gate whose clock pin sees the clock inverted, and then
 # each subtree whose sinks all do, gets one more inverter at its input,

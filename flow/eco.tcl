@@ -1,31 +1,8 @@
-# Engineering change on the routed database: electrical, setup and hold
-# repair against extracted parasitics at both corners. Cells that repair
-# leaves alone stay where they are; only new, resized and moved cells are
-# legalized, and only nets whose pins changed lose their wires and are
-# routed again.
-#
-# ECO_STEP selects one of three sessions: extract (parasitics of the routed
-# database), repair (the change, written as 6_eco.odb) and check (parasitics
-# and timing of the changed database). Extraction reorders the wires it
-# reads, and the detailed router then rejected some as non-orthogonal
-# (DRT-1010) on a trial database, so the repair session reads the
-# parasitics from the first session and extracts nothing itself.
+# Engineering change on the routed database, one session a step (ECO_STEP)
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(BACKEND_THREADS)
 file mkdir $build/eco
 set step $::env(ECO_STEP)
-
-proc report_summary {title} {
-    puts "== $title"
-    foreach scene {ss ff} {
-        puts [format "%s setup worst %.3f total %.3f, hold worst %.3f total %.3f" $scene \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-    }
-    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
-}
 
 # Extraction with the max rules for ss and the min rules for ff, as the views do
 proc extract {tag} {
@@ -36,17 +13,42 @@ proc extract {tag} {
     }
 }
 
-proc read_parasitics {tag} {
+proc time_extracted {tag} {
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FUNC)
+    set_parasitics
+    if {[info exists ::env(LAYER_RC_TCL)] && $::env(LAYER_RC_TCL) ne ""} {
+        source $::env(LAYER_RC_TCL)
+    }
     foreach scene {ss ff} {
         read_spef -corner $scene $::build/eco/${tag}_$scene.spef
     }
 }
 
-proc open_timed {db} {
-    open_stage $db
-    set ::clock_tree_built 1
-    read_constraints $::env(SDC_FUNC)
-    set_parasitics
+# Worst and total slack by scene, and the pins over their slew and load limits
+proc figures {} {
+    set values [dict create]
+    foreach scene {ss ff} {
+        foreach {check path} {setup max hold min} {
+            dict set values "$scene $check worst" \
+                [format %.3f [sta::time_sta_ui [sta::worst_slack_scene $scene $path]]]
+            dict set values "$scene $check total" \
+                [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $path]]]
+        }
+    }
+    dict set values slew [sta::max_slew_violation_count]
+    dict set values capacitance [sta::max_capacitance_violation_count]
+    return $values
+}
+
+proc report_figures {title values} {
+    puts "== $title"
+    foreach scene {ss ff} {
+        puts [format "%s setup worst %s total %s, hold worst %s total %s" $scene \
+            [dict get $values "$scene setup worst"] [dict get $values "$scene setup total"] \
+            [dict get $values "$scene hold worst"] [dict get $values "$scene hold total"]]
+    }
+    puts "pins over max slew [dict get $values slew], over max capacitance [dict get $values capacitance]"
 }
 
 switch $step {
@@ -56,12 +58,7 @@ switch $step {
         exit
     }
     check {
-        open_timed $build/6_eco.odb
-        extract after
-        read_parasitics after
-        report_to $build/6_eco_after.rpt {
-            report_summary "after the ECO, extracted"
-        }
+        source $::env(FLOW_DIR)/eco_check.tcl
         exit
     }
     repair {}
@@ -70,31 +67,25 @@ switch $step {
     }
 }
 
-open_timed $build/6_route.odb
+# Timing of the routed database
+open_stage $build/6_route.odb
+time_extracted before
 repair_setup
 set block [ord::get_db_block]
-read_parasitics before
+set before [figures]
+set out [open $build/eco/before_figures.tcl w]
+puts $out [list set before $before]
+close $out
 report_to $build/6_eco_before.rpt {
-    report_summary "routed, extracted"
+    report_figures "routed, extracted" $before
+    report_check_types -max_slew -max_capacitance -violators
 }
 
-proc legalize {report} {
-    set_placement_padding -global -left 0 -right 0
-    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-    detailed_placement
-    check_placement -verbose -report_file_name $report
-}
-
-# Decap in the free sites, as in the route stage
-proc place_decap {} {
-    filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    global_connect
-}
+# read_spef sets no parasitics source, and without one repair leaves every
+# net it makes or changes without wires (EST-0027). With the placement
+# source, each net that repair touches is estimated again from its Steiner
+# tree and the layer RC, and every other net keeps its extracted parasitics.
+est::set_parasitics_src placement
 
 # Each signal net's pins, and each cell's master and place
 proc net_pins {} {
@@ -118,11 +109,130 @@ remove_fillers
 set cells_before [cells]
 set pins_before [net_pins]
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100
+# Withdrawn cells (ECO_WITHDRAWN, as name patterns) give way to the nearest
+# allowed size of their family. A family with no allowed size left, such as
+# the delay cells, falls back to buf when the cell has only the pins A and X.
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc signal_pins {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return [lsort $pins]
+}
+proc allowed_sizes {family pins} {
+    set sizes {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set name [$master getName]
+            if {![regexp {^(.*)_(\d+)$} $name -> stem size] || $stem ne $family} continue
+            if {[matches_any $name [concat $::env(ECO_WITHDRAWN) $::env(DONT_USE)]]} continue
+            if {[signal_pins $master] ne $pins || ![llength [get_lib_cells -quiet $name]]} continue
+            lappend sizes [list $size $master]
+        }
+    }
+    return $sizes
+}
+proc replacement {master} {
+    set pins [signal_pins $master]
+    if {![regexp {^(.*)_(\d+)$} [$master getName] -> family size]} {
+        return ""
+    }
+    set sizes [allowed_sizes $family $pins]
+    if {![llength $sizes] && $pins eq {A X}} {
+        set sizes [allowed_sizes [regsub {__.*$} $family __buf] $pins]
+    }
+    set best ""
+    foreach entry $sizes {
+        lassign $entry candidate choice
+        set distance [expr {abs($candidate - $size) - ($candidate > $size ? 0.5 : 0)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set chosen $choice
+        }
+    }
+    return [expr {$best eq "" ? "" : $chosen}]
+}
+if {[info exists ::env(ECO_WITHDRAWN)] && $::env(ECO_WITHDRAWN) ne ""} {
+    set replaced {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![matches_any [$master getName] $::env(ECO_WITHDRAWN)]} continue
+        set new [replacement $master]
+        if {$new eq "" || ![$inst swapMaster $new]} {
+            fail "no allowed replacement for [$inst getName] ([$master getName])"
+        }
+        lappend replaced "[$inst getName] [$master getName] [$new getName]"
+    }
+    report_to $build/6_eco_withdrawn.rpt {
+        puts "ECO: [llength $replaced] withdrawn cells replaced"
+        foreach line $replaced {
+            puts "  $line"
+        }
+    }
+}
 
-# Only new and resized cells move in legalization.
+# The clock tree is held (ECO_KEEP_TREE): its nets and their drivers are
+# dont-touch through repair, and must keep their cells and places.
+proc tree_cells {} {
+    set cells [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+                dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            }
+        }
+    }
+    return $cells
+}
+set keep_tree [expr {[info exists ::env(ECO_KEEP_TREE)] && $::env(ECO_KEEP_TREE) eq "1"}]
+if {$keep_tree} {
+    set tree_before [tree_cells]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend held $net
+        }
+    }
+    foreach name [dict keys $tree_before] {
+        lappend held [$block findInst $name]
+    }
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+    puts "ECO: clock tree held, [llength $held] nets and cells"
+}
+
+# Repair
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+report_to $build/6_eco_repair.rpt {
+    report_figures "repaired, changed nets estimated" [figures]
+}
+
+# Legalization, with every cell that repair left alone locked in place
+proc legalize {report} {
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    detailed_placement
+    check_placement -verbose -report_file_name $report
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -138,20 +248,53 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Nets whose pins changed, or whose cells were resized or moved, are routed again.
+# Macros never move, and a held tree keeps its cells
+if {$keep_tree} {
+    foreach object $held {
+        $object setDoNotTouch 0
+    }
+    set tree_after [tree_cells]
+    set tree_changes {}
+    dict for {name state} $tree_before {
+        if {![dict exists $tree_after $name] || [dict get $tree_after $name] ne $state} {
+            lappend tree_changes $name
+        }
+    }
+    foreach name [dict keys $tree_after] {
+        if {![dict exists $tree_before $name]} {
+            lappend tree_changes $name
+        }
+    }
+    if {[llength $tree_changes]} {
+        fail "the ECO changed [llength $tree_changes] clock tree cells, e.g. [lindex $tree_changes 0]"
+    }
+    set cells_now [cells]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]
+            && [dict get $cells_before [$inst getName]] ne [dict get $cells_now [$inst getName]]} {
+            fail "macro [$inst getName] moved in the ECO"
+        }
+    }
+    puts "ECO: [dict size $tree_after] clock tree cells and every macro as before"
+}
+
+# Nets whose pins changed, or whose cells were resized or moved
 set changed [dict create]
-set pins_after [net_pins]
-dict for {name pins} $pins_after {
+dict for {name pins} [net_pins] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
         dict set changed $name 1
     }
 }
-set cells_after [cells]
 set new_cells 0
 set moved_cells 0
+set cells_after [cells]
 dict for {name state} $cells_after {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-    if {[dict exists $cells_before $name]} { incr moved_cells } else { incr new_cells }
+    if {[dict exists $cells_before $name]} {
+        incr moved_cells
+    } else {
+        incr new_cells
+    }
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -160,22 +303,27 @@ dict for {name state} $cells_after {
     }
 }
 set removed_cells [expr {[dict size $cells_before] - ([dict size $cells_after] - $new_cells)}]
+
+# Only the changed nets lose their wires and are routed again
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts [format "ECO: %d new cells, %d resized or moved, %d removed, %d nets to route again" \
+set summary [format "%d new cells, %d resized or moved, %d removed, %d nets routed again" \
     $new_cells $moved_cells $removed_cells [dict size $changed]]
+puts "ECO: $summary"
 
-# A full global route gives every net guides that fit the new placement;
-# nets that kept their wires keep them in the detailed route. With the
-# incremental global route instead, the detailed router stopped in its guide
-# processing (signal 6) on a trial database.
-foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
+# Nothing to route
+if {![dict size $changed]} {
+    report_to $build/6_eco.rpt {
+        puts "ECO: $summary"
+    }
+    write_stage 6_eco
+    exit
 }
+
 proc overflow {log} {
     set total ""
     foreach line [split $log "\n"] {
@@ -188,54 +336,76 @@ proc overflow {log} {
     }
     return $total
 }
+# The incremental route counts the routed wires of the nets around the
+# changed ones against its capacity, so it ends with overflow (3,033 in
+# eco-2) that the detailed router then clears. Its overflow is reported,
+# and the router's violations decide.
 utl::teeStringBegin
-global_route -verbose -allow_congestion -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+global_route -end_incremental -verbose -allow_congestion
 set congestion [overflow [utl::teeStringEnd]]
+if {$congestion} {
+    utl::warn FLW 4 "the ECO's global route leaves $congestion overflow"
+}
+
+# Decap in the free sites, as in the route stage
+proc place_decap {} {
+    filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    global_connect
+}
 place_decap
 
-# Nets without wires: the changed ones, and nets of a single pin, which stay so
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
-    incr unrouted
+# After the overflow above, the detailed route of the first antenna round
+# refused the guides as congested (DRT-0352, eco-2), although the ECO's own
+# detailed route had cleared that overflow to no violations. The marks are
+# taken off the guides before each round.
+proc clear_congested_guides {} {
+    set count 0
+    foreach net [$::block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr count
+        }
+    }
+    return $count
 }
-puts "ECO: $unrouted nets without wires"
+
+# Detailed route and antenna rounds, one repair iteration a round as in the route stage
 set route_options [list -output_drc $build/6_eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
 detailed_route {*}$route_options
-
-# Antennas on the rerouted nets, one repair a round as in the route stage.
-# The detailed router refuses guides from a global route with overflow
-# (DRT-0352, seen on a trial database), so then the rounds are left out and
-# the antennas go to sign-off's check.
-set rounds $::env(ANTENNA_ROUTE_ROUNDS)
-if {$congestion} {
-    utl::warn FLW 4 "global route left $congestion overflow; no antenna rounds after the ECO route"
-    set rounds 0
-}
-for {set round 0} {$round < $rounds} {incr round} {
+for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
     if {![check_antennas]} break
     remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     place_decap
+    puts "ECO: [clear_congested_guides] congested guides cleared"
     detailed_route {*}$route_options
 }
 
+# Checks
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
 set routed [design_is_routed -verbose]
+report_to $build/6_eco.rpt {
+    puts "ECO: $summary"
+    puts "global route overflow $congestion"
+    puts "router violations $violations"
+    puts "antenna violations $antennas"
+    puts "routed [expr {$routed ? "yes" : "no"}]"
+}
 if {$violations || !$routed} {
     write_stage 6_eco_failed
-    fail "the ECO route left $violations router violations (routed: $routed)"
+    fail "the ECO route left $violations router violations and $antennas antenna violations (routed: $routed)"
 }
 if {$antennas} {
     utl::warn FLW 3 "$antennas antenna violations left after the ECO, see $build/6_eco_antennas.rpt"
 }
 write_stage 6_eco
-
-report_to $build/6_eco.rpt {
-    puts [format "ECO: %d new cells, %d resized or moved, %d removed, %d nets routed again" \
-        $new_cells $moved_cells $removed_cells [dict size $changed]]
-    puts "router violations $violations"
-    puts "antenna violations $antennas"
-    puts "global route overflow $congestion, antenna rounds $rounds"
-}

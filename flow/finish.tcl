@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(BACKEND_THREADS)
 
-open_stage $build/6_route.odb
+open_stage $build/6_eco.odb
 
 set block [ord::get_db_block]
 

@@ -74,11 +74,6 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 route_globally $build/6_1_congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
-estimate_parasitics -global_routing
-report_to $build/6_1_global_route.rpt {
-    report_summary "global route"
-    report_insertion
-}
 
 # Timing repair keeps the electrical repair's buffers, and a second
 # electrical pass follows it: in route-4, buffers that setup repair removed
@@ -112,28 +107,31 @@ proc diodes {} {
     return $count
 }
 
-# Repair against global-route parasitics. Long nets are cut into repeated
-# stretches first, since a buffer near a far pin is cheaper than the string
-# of diodes that the antenna rule otherwise calls for.
-if {$::env(ROUTE_REPAIR_TIMING)} {
-    repair_route "global route, repaired" $build/6_1_global_route_repair.rpt
-}
-
-# Antennas
-repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
-    -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-legalize $build/6_1_placement.rpt
-puts "antenna diodes after global route: [diodes]"
-
-# The diodes load the nets they protect, so the last repair before detailed
-# routing runs with them in place, and a last antenna round covers the nets
-# that it made.
-if {$::env(ROUTE_REPAIR_TIMING)} {
-    repair_route "global route, diodes in, repaired" $build/6_1_global_route_diodes.rpt
+proc protect_antennas {} {
     repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
         -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
-    legalize $build/6_1_placement.rpt
-    puts "antenna diodes after the last repair: [diodes]"
+    legalize $::build/6_1_placement.rpt
+    puts "antenna diodes: [diodes]"
+}
+
+# Antennas first, since the diodes load the nets they protect and repair
+# should see them. Repair after the antenna repair in one session stops with
+# EST-0104 (inconsistent parasitics state, route-6) once parasitics have been
+# estimated before it, so the estimate comes only after the diodes.
+protect_antennas
+
+# Repair against global-route parasitics. Long nets are cut into repeated
+# stretches, since a buffer near a far pin is cheaper than the string of
+# diodes that the antenna rule otherwise calls for. A last antenna repair
+# covers the nets that repair made.
+estimate_parasitics -global_routing
+report_to $build/6_1_global_route.rpt {
+    report_summary "global route, diodes in"
+    report_insertion
+}
+if {$::env(ROUTE_REPAIR_TIMING)} {
+    repair_route "global route, diodes in, repaired" $build/6_1_global_route_repair.rpt
+    protect_antennas
 }
 
 # Decap in the free sites, ahead of detailed routing, since decap added after

@@ -62,3 +62,93 @@ kit-whatif: $(WHATIF_DB) kit-update
 			$(OPENROAD) -log $(WHATIF_BUILD)/updated_$$corner.log scripts/kit_whatif.tcl || exit 1; \
 	done
 	grep -H "^WHATIF" $(WHATIF_BUILD)/installed_*.log $(WHATIF_BUILD)/updated_*.log
+
+# ---------------------------------------------------------------------------
+# ECO onto the updated kit
+#
+# The ECO build starts from the installed build's netlist and signed-off
+# database, and runs the back-end rules from the ECO on through a make of its
+# own, with BUILD_DIR and the kit pointed at the update.
+# ---------------------------------------------------------------------------
+
+UPDATE_INSTALLED ?= $(FLOW_BUILD)
+UPDATE_BUILD ?= build/birdwing_ltm_update
+UPDATE_SIGNOFF_CONFIG := signoff/birdwing_ltm_update.toml
+UPDATE_FILES := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,\
+	$(KIT_UPDATE)/lib/sky130_fd_sc_hd__$(corner).lib) \
+	$(foreach set,min nom max,$(KIT_UPDATE)/rules/rules.openrcx.sky130A.$(set).calibre) \
+	$(KIT_UPDATE)/techlef/$(notdir $(TECH_LEF)) $(KIT_UPDATE)/layer_rc.tcl $(KIT_UPDATE)/changes.txt
+UPDATE_WITHDRAWN = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); \
+	from update_kit import CELL_PREFIX, WITHDRAWN; print(" ".join(CELL_PREFIX + p for p in WITHDRAWN))')
+
+# The CLOCK_DB of this make is in the environment, so it is given again.
+UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BUILD=$(UPDATE_BUILD) \
+	LIB_SLOW=$(KIT_UPDATE)/lib/$(notdir $(LIB_SLOW)) LIB_FAST=$(KIT_UPDATE)/lib/$(notdir $(LIB_FAST)) \
+	RCX_RULES_MAX=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MAX)) \
+	RCX_RULES_MIN=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MIN)) \
+	TECH_LEF=$(KIT_UPDATE)/techlef/$(notdir $(TECH_LEF)) LAYER_RC_TCL=$(KIT_UPDATE)/layer_rc.tcl \
+	ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 CLOCK_DB=$(UPDATE_BUILD)/6_final.odb
+
+.PHONY: eco-update signoff-update check-clocks-update check-clocks-fault-update \
+	check-floorplan-update check-floorplan-start-fault-update check-withdrawn-update \
+	check-withdrawn-fault-update
+
+# Only the first make has these rules, since in the ECO build's own make
+# the two folders are one.
+ifneq ($(abspath $(UPDATE_BUILD)),$(abspath $(FLOW_BUILD)))
+
+$(UPDATE_BUILD)/kit.stamp: FORCE
+	@$(STAMP) $@ -- flow/update_kit.py
+
+$(UPDATE_FILES) &: $(UPDATE_BUILD)/kit.stamp
+	$(PYTHON) flow/update_kit.py $(KIT_UPDATE)
+
+$(UPDATE_BUILD)/start.stamp: $(UPDATE_FILES) FORCE
+	@$(STAMP) $@ -- $(UPDATE_INSTALLED)/1_synth.v $(UPDATE_INSTALLED)/6_final.odb $(UPDATE_FILES)
+
+# The signed-off database, fill and all, is the ECO's routed start. A new
+# start or kit drops the ECO's stamp, so that the ECO runs again.
+$(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb &: $(UPDATE_BUILD)/start.stamp
+	cp $(UPDATE_INSTALLED)/1_synth.v $(UPDATE_BUILD)/1_synth.v
+	cp $(UPDATE_INSTALLED)/6_final.odb $(UPDATE_BUILD)/6_route.odb
+	rm -f $(UPDATE_BUILD)/6_eco.stamp
+
+eco-update: $(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb
+	$(MAKE) $(UPDATE_ARGS) gds views
+
+# Own checks on the ECO build
+check-clocks-update:
+	$(MAKE) $(UPDATE_ARGS) check-clocks
+
+check-clocks-fault-update:
+	$(MAKE) $(UPDATE_ARGS) check-clocks-fault
+
+check-floorplan-update:
+	$(MAKE) check-floorplan CHECK_DB=$(UPDATE_BUILD)/6_final.odb CHECK_START=$(UPDATE_INSTALLED)/6_final.odb
+
+check-floorplan-start-fault-update:
+	$(MAKE) check-floorplan-start-fault CHECK_DB=$(UPDATE_BUILD)/6_final.odb \
+		CHECK_START=$(UPDATE_INSTALLED)/6_final.odb CHECK_FAULT_DIR=$(UPDATE_BUILD)/fault
+
+check-withdrawn-update:
+	$(MAKE) check-withdrawn WITHDRAWN_FILES="$(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_final.def \
+		$(UPDATE_BUILD)/views/$(SYNTH_TOP).v"
+
+check-withdrawn-fault-update:
+	$(MAKE) check-withdrawn-fault WITHDRAWN_NETLIST=$(UPDATE_BUILD)/views/$(SYNTH_TOP).v
+
+# Every own check and the sign-off command run, even after a failure, and
+# the target fails at the end if any of them did.
+UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-floorplan-update \
+	check-floorplan-start-fault-update check-withdrawn-update check-withdrawn-fault-update
+
+signoff-update: eco-update
+	@failed=""; \
+	for check in $(UPDATE_CHECKS); do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(UPDATE_SIGNOFF_CONFIG) -D build=$(UPDATE_BUILD) -D kit=$(KIT_UPDATE) -D installed=$(UPDATE_INSTALLED) \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF-UPDATE TARGET FAILED:$$failed"; exit 1; fi
+
+endif

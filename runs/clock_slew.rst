@@ -35,12 +35,19 @@ through hundreds of micrometres of met1 and met2.
 Fix
 ---
 
-The leaf level gets a reach. A leaf whose sinks lie further than 200 um
-from its driver is split among siblings, each placed at its own sinks and
-driven from the leaf driver's parent net, so that the long wire becomes part
-of an upper net, which the router keeps on met3 and met4. The leaf load limit
-goes from 0.25 to 0.22 pF, so that the driver itself stays near 135 ps at tt
+The leaf level gets a reach: the bisection goes on until no sink of a leaf
+lies further than 200 um from its driver, so that long wires become upper
+nets, which the router keeps on met3 and met4. The leaf load limit goes from
+0.25 to 0.22 pF, so that the driver itself stays near 135 ps at tt
 (clkinv_16's table at tt gives 11 ps plus 0.63 ns/pF).
+
+A first version split each wide leaf among siblings placed at their own
+sinks and joined to the leaf driver's parent net, so that the levels above
+stayed as built. It mended the tt slew, but the parent nets then carried the
+long wires outside the upper level's 0.5 pF limit, and at global route of the
+closure run (route-5, stopped) ten of them read 0.82 ns at ss, over the SDC's
+0.75 ns. The reach now goes into the bisection itself, and the upper levels
+are clustered over the split leaves under their own limits.
 
 Trials
 ------
@@ -78,22 +85,25 @@ sink and skew are the tree stage's own figures at global route.
      - 3.358 / 0.576
      - 3.388
      - 281 ps, 36
-   * - 0.25 pF, 150 um
+   * - 0.25 pF, 150 um, siblings at their sinks
      - closure placement
      - 3.469 / 0.567
      - 3.454
      - not read
-   * - 0.22 pF, 200 um (adopted)
+   * - 0.22 pF, 200 um, siblings at their sinks
      - closure placement
      - 3.452 / 0.547
      - 3.450
      - 138 ps, 0
+   * - 0.22 pF, 200 um, bisection (adopted, cts-6)
+     - closure placement
+     - 3.330 / 0.610
+     - 3.291
+     - see the closure record
 
-Re-clustering the whole level by reach, rather than splitting leaves among
-siblings, gave the same latest sink within 0.05 ns on the place-3 database
-(0.17 to 0.22 pF, 150 to 300 um), with one more level under the pass-2 gate.
-Siblings beside the leaf driver kept the long met1 and met2 wire and did not
-mend the slew.
+On the place-3 database the bisection by reach gave latest sinks of 3.43 to
+3.47 ns at 0.17 to 0.22 pF and 150 to 300 um. Siblings beside the leaf
+driver kept the long met1 and met2 wire and did not mend the slew.
 
 The slew fix costs about 0.09 ns of insertion delay. That leaves little
 margin under the 3.5 ns limit, and the kit update's 12% more met1 to met3

@@ -1,6 +1,6 @@
 """Floorplan and scan check of a Birdwing-LTM database.
 
-Run inside OpenROAD: openroad -python scripts/check_floorplan.py DB SETTINGS
+Run inside OpenROAD: openroad -python scripts/check_floorplan.py DB SETTINGS [START_DB]
 """
 
 import math
@@ -162,13 +162,31 @@ def check_macros(design, settings):
     return boxes
 
 
+def check_start(design, start):
+    """Every macro where and as it stands in the start database."""
+    def macros(d):
+        return {i.getName(): (d.box(i)[:2], i.getOrient()) for i in d.block.getInsts() if i.getMaster().isBlock()}
+    before, now = macros(start), macros(design)
+    report(sorted(before) == sorted(now), "macros of the start", f"{len(now)} of {len(before)}")
+    for name in sorted(set(before) & set(now)):
+        (x, y), orient = before[name]
+        (new_x, new_y), new_orient = now[name]
+        same = abs(new_x - x) < 1e-6 and abs(new_y - y) < 1e-6 and new_orient == orient
+        report(same, f"{name} as at the start",
+               f"({x:.3f}, {y:.3f}) {orient}" if same else
+               f"({x:.3f}, {y:.3f}) {orient} at the start, now ({new_x:.3f}, {new_y:.3f}) {new_orient}")
+
+
 def legalized(design):
     """True once every standard cell sits on a row site."""
+    rows = {}
+    for row in design.block.getRows():
+        rows.setdefault(row.getBBox().yMin(), row)
     for inst in design.block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         x, y = inst.getLocation()
-        row = next((r for r in design.block.getRows() if r.getBBox().yMin() == y), None)
+        row = rows.get(y)
         if row is None or (x - row.getBBox().xMin()) % row.getSite().getWidth():
             return False
     return True
@@ -383,12 +401,14 @@ def check_scan(design, settings):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__.strip().splitlines()[-1])
         return 2
     db_path, settings_path = sys.argv[1], sys.argv[2]
-    if not os.path.isfile(db_path) or not os.path.isfile(settings_path):
-        print(f"FAIL  inputs: missing {db_path if not os.path.isfile(db_path) else settings_path}")
+    start_path = sys.argv[3] if len(sys.argv) == 4 else None
+    missing = [p for p in (db_path, settings_path, start_path) if p is not None and not os.path.isfile(p)]
+    if missing:
+        print(f"FAIL  inputs: missing {', '.join(missing)}")
         return 1
     settings = read_settings(settings_path)
     design = Design(db_path)
@@ -399,6 +419,9 @@ def main():
     check_pins(design, settings, boxes)
     check_layers(design, settings)
     check_scan(design, settings)
+    if start_path:
+        print(f"Against {start_path}")
+        check_start(design, Design(start_path))
     print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} failures")
     return 1 if failures else 0
 

@@ -11,6 +11,7 @@ related_clocks = [["clk", "cfg_clk"]]
 [vars]
 build = "build/birdwing_ltm_update"
 kit = "build/kit_update"
+installed = "build/birdwing_ltm"
 
 [files]
 synth = "$build/1_synth.v"
@@ -39,7 +40,7 @@ rcx = "$kit/rules/rules.openrcx.sky130A.min.calibre"
 
 # Only sizes and buffers may change against the signed-off layout
 [frozen]
-start = "build/birdwing_ltm/6_final.odb"
+start = "$installed/6_final.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline"]
 reason = "the ECO takes the signed-off layout onto the updated kit by resizing and buffering only"
 

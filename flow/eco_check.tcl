@@ -1,0 +1,43 @@
+# Extracted timing after the ECO, against that of the routed database
+open_stage $build/6_eco.odb
+extract after
+time_extracted after
+set after [figures]
+source $build/eco/before_figures.tcl
+
+# A worst slack counts by how far it misses, and the totals and counts as they stand
+set worse {}
+set better {}
+dict for {key value} $after {
+    set old [dict get $before $key]
+    switch -glob $key {
+        "* worst" {
+            set change [expr {min($value, 0) - min($old, 0)}]
+        }
+        "* total" {
+            set change [expr {$value - $old}]
+        }
+        default {
+            set change [expr {$old - $value}]
+        }
+    }
+    if {$change < 0} {
+        lappend worse "$key $old to $value"
+    } elseif {$change > 0} {
+        lappend better "$key $old to $value"
+    }
+}
+
+report_to $build/6_eco_after.rpt {
+    report_figures "routed, extracted" $before
+    report_figures "after the ECO, extracted" $after
+    puts "better: [join $better {, }]"
+    puts "worse: [join $worse {, }]"
+    report_check_types -max_slew -max_capacitance -violators
+}
+if {[llength $worse]} {
+    fail "the ECO made timing worse: [join $worse {, }]"
+}
+if {![llength $better]} {
+    utl::warn FLW 5 "the ECO changed no figure"
+}

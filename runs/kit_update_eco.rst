@@ -1,0 +1,190 @@
+Kit update: ECO onto the updated kit
+====================================
+
+The kit's correlation update withdraws the delay cells, clkbuf_1, clkinv_1
+and fa_1, and raises met1 to met3 capacitance by 12%. The what-if (whatif-1)
+put the full-2 database at -0.539 ns of setup and 2,843 slew violators at ss
+under the update, so the design needs a real ECO before it can be signed off
+on the new kit. This record covers the make plumbing for that ECO and its
+first trial.
+
+How the ECO build runs
+----------------------
+
+``make eco-update`` builds ``build/birdwing_ltm_update``. It copies the
+installed build's ``1_synth.v`` and its signed-off ``6_final.odb``, which
+becomes the ECO's ``6_route.odb``, and then runs ``gds views`` in a make of
+its own with ``BUILD_DIR`` on the ECO build and the kit on
+``build/kit_update``. That make reuses the rules of the back end from the ECO
+onwards, and is told to take ``6_route.odb`` as it stands, so that it never
+reaches back to placement. The variables that change are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - ECO build
+   * - ``LIB_SLOW``, ``LIB_FAST``
+     - updated Liberty, withdrawn cells removed
+   * - ``RCX_RULES_MAX``, ``RCX_RULES_MIN``
+     - updated OpenRCX rules, met1 to met3 capacitance times 1.12
+   * - ``TECH_LEF``
+     - updated technology LEF (read by the stream only)
+   * - ``LAYER_RC_TCL``
+     - ``layer_rc.tcl`` of the update, sourced after ``set_parasitics``
+   * - ``ECO_WITHDRAWN``
+     - the withdrawn cells, as name patterns from ``flow/update_kit.py``
+   * - ``ECO_KEEP_TREE``
+     - 1, so the clock tree is held through repair
+
+With these variables unset the ECO stage behaves as before, which is how the
+installed build runs it. The copied start is stamped with the installed
+netlist and database and every file of the updated kit, and a change to any
+of them runs the ECO again.
+
+In the repair session the ECO first replaces any instance of a withdrawn
+master by the nearest allowed size of its family (clkinv_1 by clkinv_2, fa_1
+by fa_2). The delay cells have no other size, so they fall back to buf of the
+nearest size. The timer crashes in its swap callback when one of the two
+masters has no Liberty cell (signal 11 in ``equivCellsArcs``), so the
+instance is destroyed and made again under its own name and connections. The
+flow has barred these cells from the start, so none is expected. The
+withdrawn-cell check then reads the ECO build's synthesized netlist, final
+DEF and final netlist.
+
+With ``ECO_KEEP_TREE`` every net of signal type CLOCK and each cell driving
+one is set dont-touch ahead of ``repair_design`` and ``repair_timing``. After
+legalization the session fails if a tree cell changed its master, place or
+orientation, or if a macro moved. Every cell that repair leaves alone is
+locked during legalization as before, and the macros are FIRM, so
+``detailed_placement`` cannot move them. The router may still rip up and
+reroute clock wires next to changed nets, and the clock check measures the
+result on the ECO build's views.
+
+The floorplan check takes an optional start database. It then compares the
+lower-left corner and orientation of every macro with the start, and fails on
+any difference. ``check-floorplan-start-fault`` moves the first macro two
+sites east in a copy and requires that failure.
+
+``make signoff-update`` runs the clock check, the floorplan check against the
+start, the withdrawn-cell check, the fault target of each, and
+``signoff run signoff/birdwing_ltm_update.toml``. It goes on after a failure
+and fails at the end if any of them failed.
+
+Trial on the full-2 databases (upd-1)
+-------------------------------------
+
+The trial took the full-2 databases as the installed build: ``1_synth.v``
+and ``6_final.odb`` of the released full pass, copied into a scratch
+installed folder, with ``make eco-update`` on four threads
+(``BACKEND_THREADS=4``) into a scratch ECO build. The other ECO test and the
+closure route shared the machine.
+
+The ECO's own extraction with the updated rules read the start at -0.560 ns
+of setup, 21 ps worse than sign-off's -0.539 ns in whatif-signoff, as the
+engineering-change settings expect. Repair then worked on 905 slew, 25
+fanout and 1 capacitance violations and on 47 setup endpoints:
+
+::
+
+   ECO: 0 withdrawn cells replaced
+   ECO: clock tree held, 2060 nets and cells
+   [INFO RSZ-0039] Resized 685 instances.
+   [INFO RSZ-0038] Inserted 228 buffers in 558 nets.
+   [INFO RSZ-0040] Inserted 35 buffers.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   ECO: 1029 clock tree cells and every macro as before
+   ECO: 270 new cells, 663 resized or moved, 0 removed, 2580 nets routed again
+   [WARNING FLW-0004] the ECO's global route leaves 5660 overflow
+
+.. list-table:: Before and after repair, at the ECO's estimate (upd-1)
+   :header-rows: 1
+
+   * - Figure
+     - Start, extracted
+     - Repaired, changed nets estimated
+   * - ss setup worst / total (ns)
+     - -0.560 / -32.330
+     - +0.042 / 0
+   * - ss hold worst (ns)
+     - +0.306
+     - +0.304
+   * - ff setup worst (ns)
+     - +4.825
+     - +4.825
+   * - ff hold worst (ns)
+     - +0.031
+     - +0.051
+   * - Pins over max slew
+     - 2,843
+     - 97
+   * - Pins over max capacitance
+     - 1
+     - 0
+
+The clock check on the start, with the ECO's extraction of it and the
+updated Liberty, gave the figures that whatif-1 gave:
+
+.. list-table:: Clock check on the start with the updated kit (upd-1)
+   :header-rows: 1
+
+   * - Clock
+     - ss insertion
+     - ss skew
+     - ff insertion
+     - ff skew
+   * - clk
+     - 3.416
+     - 0.577
+     - 1.311
+     - 0.196
+   * - cfg_clk
+     - 3.409
+     - 0.280
+     - 1.352
+     - 0.110
+
+Times on four threads: extraction 33 s, repair to legalization under a
+minute, the incremental global route and decap about a minute, and the
+detailed route 50 minutes 39 seconds (23,121 violations after the first
+pass, none after the last). That route left 40 nets with antenna
+violations. The first antenna round inserted 120 diodes (one net already
+had diodes and was not repaired, GRT-0243) and cleared 2,483 congested
+guides. Its detailed route ran the router's first pass over the whole
+design again, and at the time of writing it was still converging, 151
+violations after its twelfth pass and 73 minutes in.
+
+Not reached
+-----------
+
+The ECO's check session, finish, stream, views, the clock check and the
+floorplan and withdrawn-cell checks on the ECO build, and
+``signoff run --only slack,electrical,clocks,frozen``. So there are no
+extracted figures after the ECO yet, and no insertion delay or skew after
+it. ``frozen`` will in any case not run in such a trial, because
+``[frozen] start`` names ``build/birdwing_ltm/6_final.odb``, which the
+closure run has not written, and which would be the wrong start for a
+database taken from full-2.
+
+What was checked apart from the trial:
+
+- The withdrawn-cell replacement, in a scratch session on the full-2
+  database with five cells turned into withdrawn ones: clkinv_1 became
+  clkinv_2, clkbuf_1 clkbuf_2, dlygate4sd3_1 and dlymetal6s6s_1 buf_1, and
+  clkdlybuf4s50_2 buf_2.
+- The tree and macro guard, in the same session: with one tree inverter
+  resized it failed with ``the ECO changed 1 clock tree cells, e.g.
+  clk_solver_0_2``, and with the first macro moved by 0.92 um with
+  ``macro u_pass1.g_macro\[0\].u_sram.u_macro moved in the ECO``. With the
+  tree held, resizing a tree cell stopped in OpenROAD itself (ODB-0362).
+- The floorplan check against a start, on the full-2 database against
+  itself (passed, 14 s) and in ``check-floorplan-start-fault`` with the
+  first macro moved two sites:
+
+  ::
+
+     FAIL  u_pass1.g_macro\[0\].u_sram.u_macro as at the start: (270.020, 81.060) R0 at the start, now (270.940, 81.060) R0
+
+  The move also fails the pass-1 macro spacing and the halo checks. Those
+  halo checks took 8 minutes on a final database, since each cell looked up
+  its row among all rows, and take 22 s once the rows are indexed by height.
