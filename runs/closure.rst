@@ -63,3 +63,49 @@ Legalization after the repair moves some of its buffers off their wires, so
 a few nets read over the slew limit again at the same estimate (worst
 1.70 ns on ``_57545_/Y``). The second antenna repair added 770 diodes on the
 nets that repair made, 4,502 in all.
+
+Detailed routing went from 39,640 violations to 0 in 14 passes, about 80
+minutes on a machine shared with two ECO trials. check_antennas then found
+146 nets over the ratio, and the first antenna round put in 264 diodes. Its
+detailed route was at 908 violations after six passes when the session
+ended, so route-7 wrote no routed database.
+
+Post-route repair (eco-2, eco-3)
+--------------------------------
+
+The stage was tried on a copy of the route-4 database, on four and six
+threads, before it went into the chain.
+
+::
+
+   == routed, extracted
+   ss setup worst -0.145 total -0.195, hold worst 0.307 total 0.000
+   ff setup worst 4.918 total 0.000, hold worst 0.029 total 0.000
+   pins over max slew 1555, over max capacitance 0
+   == repaired, changed nets estimated
+   ss setup worst 0.182 total 0.000, hold worst 0.317 total 0.000
+   ff setup worst 4.918 total 0.000, hold worst 0.051 total 0.000
+   pins over max slew 155, over max capacitance 0
+   ECO: 152 new cells, 363 resized or moved, 0 removed, 1524 nets routed again
+
+Its extraction of the routed database read within 15 ps of sign-off's, and
+with the placement estimate on the nets that repair touches the repair no
+longer sees wireless nets (EST-0027 in eco-1). The incremental global route
+counts the wires around the changed nets against its capacity and ends with
+overflow (3,033), which the detailed router cleared: 16,599 violations after
+its first pass, 0 after 47 minutes. The antenna round that followed
+stopped in eco-2 with ``[ERROR DRT-0352] Input route guides are congested``.
+The stage now takes the congestion marks off the guides before each round
+(2,135 in eco-3's first round), and eco-3's first round routed to 0
+violations (51 antenna nets, 106 diodes). Its second round (15 nets, 18
+diodes) was stopped to give the machine to route-7. No extracted figures
+after the ECO exist yet.
+
+What is not done
+----------------
+
+The closure run has not reached sign-off. The route, the post-route repair,
+finish, stream, views, the own checks and ``signoff run`` remain. Every
+detailed route with its antenna rounds took over an hour here, and the ECO
+stage's full-design detailed route per antenna round is the slowest part of
+the chain.

@@ -151,8 +151,8 @@ pass, none after the last). That route left 40 nets with antenna
 violations. The first antenna round inserted 120 diodes (one net already
 had diodes and was not repaired, GRT-0243) and cleared 2,483 congested
 guides. Its detailed route ran the router's first pass over the whole
-design again, and at the time of writing it was still converging, 151
-violations after its twelfth pass and 73 minutes in.
+design again. It was stopped at 14 violations, about 100 minutes in, to
+give the machine to the closure route.
 
 Not reached
 -----------
@@ -161,10 +161,9 @@ The ECO's check session, finish, stream, views, the clock check and the
 floorplan and withdrawn-cell checks on the ECO build, and
 ``signoff run --only slack,electrical,clocks,frozen``. So there are no
 extracted figures after the ECO yet, and no insertion delay or skew after
-it. ``frozen`` will in any case not run in such a trial, because
-``[frozen] start`` names ``build/birdwing_ltm/6_final.odb``, which the
-closure run has not written, and which would be the wrong start for a
-database taken from full-2.
+it. ``[frozen] start`` now takes the installed build from the ``installed``
+variable of the configuration, which ``make signoff-update`` sets, so that a
+trial can name its own start.
 
 What was checked apart from the trial:
 

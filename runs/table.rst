@@ -198,3 +198,83 @@ wires before routing. A dash means the stage does not give the figure.
      - 79 npc.2 in the GDS
      - 49.5%, runs/signoff.csv
      - full_pass
+   * - eco-2, eco-3
+     - 6a52227 (the stage before its kit-update options)
+     - post-route repair on a copy of route-4 with its own extraction; repair, reroute of changed nets, antenna rounds; eco-2 stopped by DRT-0352 in its first antenna round; eco-3 cleared the congested marks, routed round 1 to 0 violations and was stopped in round 2
+     - +0.182 (repair estimate)
+     - 0
+     - +0.317 (ss), +0.051 (ff)
+     - 3,033 (incremental, cleared by the router)
+     - 0 after the first route and after round 1
+     - 152 cells added, 1,524 nets rerouted; 155 slew pins left at the estimate
+     - closure
+   * - whatif-1
+     - e66b8a6
+     - full-2 database timed with installed and kit-update extraction rules, own session a corner
+     - -0.539 (update, ss)
+     - -29.46
+     - +0.288 (ss), +0.031 (ff)
+     - -
+     - -
+     - insertion 3.416 ns (clk, ss, update)
+     - kit_update_whatif
+   * - cts trials
+     - e66b8a6
+     - tree with leaf reach on place-3 and on the closure placement, eleven variants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest sink 3.33 to 3.56 ns, tt clock slew 120 to 304 ps at the estimate
+     - clock_slew
+   * - place-5
+     - e66b8a6
+     - synthesis to placement with and2_0 barred, outline in rows and sites
+     - -0.271 (placement)
+     - -0.29
+     - +0.057 (all corners)
+     - -
+     - -
+     - 39,542 synthesized cells
+     - closure
+   * - cts-6
+     - 6a52227
+     - tree with leaves of 0.22 pF and 200 um reach, repair to 0.5 ns
+     - +0.191
+     - 0
+     - +0.243 (ss), +0.049 (ff)
+     - -
+     - -
+     - insertion 2.72-3.33 ns (clk), skew 0.61 ns
+     - closure
+   * - route-5, route-6
+     - e66b8a6
+     - stopped: ten upper clock nets at 0.82 ns (route-5, sibling leaves); EST-0104 in the second repair (route-6)
+     - -0.145 (global route, route-5)
+     - -0.20
+     - -
+     - 0
+     - -
+     - -
+     - closure
+   * - route-7
+     - 6a52227
+     - antennas, repair with the diodes in, antennas, detailed route to 0 violations; stopped in the first antenna round at the end of the session
+     - -0.004 (global route)
+     - -0.004
+     - +0.329 (ss), +0.026 (ff)
+     - 0
+     - 0 after the first detailed route; 146 antenna nets, round 1 not finished
+     - 4,502 diodes before detailed route; insertion 3.19-3.49 ns (clk, global route)
+     - closure
+   * - upd-1
+     - 6a52227
+     - kit-update ECO trial on the full-2 databases; stopped in its first antenna round
+     - +0.042 (repair estimate, update)
+     - 0
+     - +0.304 (ss), +0.051 (ff)
+     - 5,660 (incremental)
+     - 0 after the first route, 40 antenna nets
+     - 270 cells added, 2,580 nets rerouted
+     - kit_update_eco

@@ -12,17 +12,20 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off; RTL frozen.** The full-size design has run through
-every stage to GDS and the hand-off views, and `make signoff` has run end to
-end from a fresh clone (`full-2`, commit `c70a17b`). Sign-off passes every
-check but four, each listed with its figure in `signoff/pending`: npc.2
-spacing in the GDS, setup at ss on three endpoints of one input path, clock
-slew at tt on 34 leaf pins, and data slew after routing. The RTL is frozen at
-`bbe0f8a` (`runs/rtl_freeze.rst`). Figures below come from `full-2` unless a
-row's run says otherwise. `full-3` (commit `0e049dc`) repeated `make signoff`
-on the same databases with the own-check fixes: every own check passed, and
-`signoff run --record` gave SIGNOFF OPEN with 25 checks passed and the four
-misses pending; its figures are in `runs/signoff.csv`.
+**Status: not signed off; RTL frozen; closure run under way.** The last
+design that went through sign-off is `full-2` (commit `c70a17b`, recorded as
+`full-3` at `0e049dc`, `runs/signoff.csv`): SIGNOFF OPEN with 25 checks
+passed and four misses, each in `signoff/pending`. The cause of each miss has
+a record in `runs/` (`drc_npc`, `setup_cfg`, `clock_slew`, `data_slew`), and
+the fixes are in the flow: and2_0 is barred, leaves of the clock tree have a
+200 um reach, the route stage repairs with a 25% slew margin and a 0.5 ns
+setup target after the antenna repair, and a post-route repair stage on the
+stage's own extraction now sits between route and finish. The closure run of
+these fixes (`runs/closure.rst`) reached detailed routing with no violations
+and stopped in its first antenna round at the end of the session, so no new
+sign-off figures exist yet. Figures below come from `full-2` unless a row's
+run says otherwise. The outline is frozen in rows and sites at the RTL-freeze
+size.
 
 ## Targets and results
 
@@ -53,21 +56,43 @@ are estimates.
 
 ## What is open
 
-- `signoff/pending` lists the four sign-off misses of `full-2`: 79 npc.2
-  errors on sky130_fd_sc_hd__and2_0 cells beside fill, decap or taps; setup
-  -0.130 ns at ss from `s_axil_araddr[5]` to `s_axil_rdata[9]_reg`; clock
-  slew 338 ps against 150 ps at tt on 34 of 6,906 clock pins; data slew over
-  0.75 ns on 1,555 pins at ss and 26 at tt.
-- Post-route repair: the trial stage `make eco` made timing worse (`eco-1`,
-  setup -3.0 ns once extracted), since repair saw no wires on the nets it
-  made, and its global route on the routed database overflowed. It is kept
-  outside the chain; the slew and setup misses wait for a working repair on
-  the routed database.
-- Two mutants survive with no port-level test that sees them: the reset of
-  a coefficient tag in the timing unit, whose stale value leaves the solver
-  before pass 2 reads it, and a constant in the pass-2 gate's closing count,
-  which only keeps the gate open longer. Both change only internal state or
-  power, and the bench may not reach inside the design.
+- `signoff/pending` lists the four sign-off misses of `full-2` with their
+  causes: 79 npc.2 errors on and2_0, setup -0.130 ns at ss on the AXI4-Lite
+  read path, clock slew 338 ps against 150 ps at tt on 34 leaf pins, and
+  data slew over 0.75 ns on 1,555 pins at ss. Each fix is in the flow, and
+  none has been through sign-off.
+- The closure run (`route-7`) stopped in its first antenna round. The route,
+  the post-route repair (`make eco`), finish, views, own checks and `signoff
+  run` have still to run on it. The post-route repair stage has run on a copy
+  of route-4 (`eco-2`, `eco-3`): its repair took setup at ss from -0.145 to
+  +0.182 ns and slew misses from 1,555 to 155 at its own estimate, and its
+  reroute of the 1,524 changed nets and its first antenna round routed to no
+  violations, but no run has yet reached its extracted check.
+- The clock-tree fix costs about 0.1 ns of insertion delay (3.33 ns for clk
+  at the tree stage of `cts-6`, against a 3.5 ns limit), and the kit update
+  adds about 0.09 ns (`whatif-1`). Setup repair reached +0.105 ns at global
+  route, not the 0.5 ns asked for; the kit update takes the configuration
+  read paths to -0.539 ns on the `full-2` database (`whatif-1`).
+- Route stage: after its repair, legalization moves some buffers off their
+  wires, so a few nets read over the slew limit again at the global-route
+  estimate (worst 1.70 ns in `route-7`), and the second antenna repair adds
+  about 770 diodes on the nets that repair made. The post-route repair is
+  meant to take the rest.
+- Kit update (`runs/kit_update_technology.rst`, `kit_update_whatif.rst`,
+  `kit_update_eco.rst`): the updated technology, the withdrawn-cell check,
+  the what-if and the ECO targets (`make eco-update`, `make signoff-update`)
+  are in place; the ECO trial on the `full-2` databases (`upd-1`) was stopped
+  in its first antenna round. `make signoff` does not yet run the ECO build,
+  and no hand-off views or integration figures of an ECO build exist.
+- Two mutants survive sign-off's mutation run. Without the reset of the
+  coefficient tags in the timing unit (`coef_tag`), tags from before a core
+  reset run on for up to 22 clocks and make pass 2 write columns that the
+  frame's first pass-2 row clears before anything reads them; no output is
+  valid before line 6. With the pass-2 closing count stuck, the pass-2 gate
+  stays open, which only costs power. The sign-off bench may not reach inside
+  the design, so both stay survivors there; the clock-gate window bench
+  (`tb/gate_window_tb.sv`, `make gate-window`), which checks each gate enable
+  against its window at the gate cells and the SRAM macros, fails on both.
 
 ## Layout of the repository
 
@@ -98,22 +123,22 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model self-test, the four-state reset check, `signoff run
+It runs the model self-test, the four-state reset check, the clock-gate
+window bench on the RTL, `signoff run
 signoff/birdwing_ltm.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with the floorplan and scan check, and the early
 sign-off of the placed database.
 
 Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, then
 `make cts`, `make route`, `make finish`, `make gds` and `make views`.
-`make eco` is a trial stage outside that chain: it extracts the routed
-database at both corners, repairs against those parasitics with every
-untouched cell locked, and reroutes only the nets that changed. Its first run
-on the design (`eco-1`) made setup worse, so the final database comes from
-the route. Each stage writes a database under `build/birdwing_ltm/` and reruns only when the
+`make eco` sits between route and finish: it extracts the routed database
+at both corners, repairs against those parasitics with every untouched cell
+locked and the nets it touches estimated, reroutes only the nets that
+changed, and fails where its own extracted figures come out worse. Each stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes. `make signoff` builds every stage, runs the
 project's own checks (scan shift through every chain, the four-state reset
-check on the final netlist, the floorplan and scan check, clock insertion and
-skew at each corner) and then `signoff run signoff/birdwing_ltm.toml`;
+check and the clock-gate window bench on the final netlist, the floorplan and
+scan check, clock insertion and skew at each corner) and then `signoff run signoff/birdwing_ltm.toml`;
 `make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. It
 fails at the end if any of them failed. From an empty build folder it took
 about three and a half hours on this machine (`full-2`), two of them in detailed routing
