@@ -144,4 +144,4 @@ fails at the end if any of them failed. From an empty build folder it took
 about three and a half hours on this machine (`full-2`), two of them in detailed routing
 and its antenna rounds.
 
-CI's run of `make ci` took 6.8 minutes on this machine (commit `defbce3`).
+CI's run of `make ci` took about 8 minutes on this machine, with a route running beside it (commit `f974d24`).
