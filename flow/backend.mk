@@ -24,14 +24,15 @@ VIEW_FILES := $(foreach name,$(VIEW_NAMES),$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).l
 	$(VIEWS_BUILD)/$(SYNTH_TOP).pin_order.cfg
 export CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: cts route eco finish gds views backend check-clocks check-clocks-fault
+.PHONY: cts route eco finish gds views views-installed backend check-clocks check-clocks-fault
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
 finish: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
-views: $(VIEW_FILES)
+views: views-installed
+views-installed: $(VIEW_FILES)
 backend: gds views check-clocks
 
 # 5 Clock tree and timing repair
@@ -42,10 +43,19 @@ $(FLOW_BUILD)/5_cts.stamp: $(FLOW_BUILD)/4_place.odb FORCE
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/5_cts.log flow/cts.tcl || { rm -f $@; exit 1; }
 
-# 6 Routing
-$(FLOW_BUILD)/6_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
-	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/route.tcl \
-		flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/5_cts.odb
+# 6 Routing: global route, antenna and timing repair against it and decap in
+# one session, then the detailed route in another, so that a change to the
+# detailed route starts from the global route's database.
+$(FLOW_BUILD)/6_1_global_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
+	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/route_global.tcl \
+		flow/route_common.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/5_cts.odb
+
+$(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/6_1_global_route.stamp
+	$(OPENROAD) -log $(FLOW_BUILD)/6_1_global_route.log flow/route_global.tcl || { rm -f $@; exit 1; }
+
+$(FLOW_BUILD)/6_route.stamp: $(FLOW_BUILD)/6_1_global_route.odb FORCE
+	@$(BACKEND_STAMP) $@ --sections Run Routing -- flow/route.tcl flow/route_common.tcl \
+		flow/common.tcl $(FLOW_BUILD)/6_1_global_route.odb
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 	$(OPENROAD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl || { rm -f $@; exit 1; }

@@ -1,0 +1,130 @@
+# Global route, antenna repair, repair against the global route and decap,
+# signals on met1 to met4. Detailed routing follows in a session of its own.
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/route_common.tcl
+set_thread_count $::env(BACKEND_THREADS)
+
+open_stage $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_parasitics
+repair_setup
+
+set block [ord::get_db_block]
+
+proc legalize {report} {
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose -report_file_name $report
+}
+
+# Late arrival at the registers and SRAM pins, by clock
+proc report_insertion {} {
+    set latencies [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        foreach clock [get_property $pin clocks] {
+            dict lappend latencies [get_property $clock name] [get_property $pin arrival_max_rise]
+        }
+    }
+    dict for {clock values} $latencies {
+        set values [lsort -real $values]
+        puts [format "clock %s: %d sinks, insertion %.3f to %.3f ns, skew %.3f ns" $clock \
+            [llength $values] [lindex $values 0] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+}
+
+# Overflow left after a global route, from the router's final congestion table
+proc overflow {log} {
+    set total ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> count]} {
+            set total $count
+        }
+    }
+    if {$total eq ""} {
+        fail "no congestion report from the global router"
+    }
+    return $total
+}
+
+proc route_globally {report args} {
+    utl::teeStringBegin
+    global_route -verbose -allow_congestion -congestion_report_file $report {*}$args
+    set count [overflow [utl::teeStringEnd]]
+    if {$count} {
+        write_stage 6_1_congested
+        fail "global route leaves $count overflow, see $report and 6_1_congested.odb"
+    }
+}
+
+# Global route
+foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+route_globally $build/6_1_congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS)
+
+# Timing repair keeps the electrical repair's buffers, and a second
+# electrical pass follows it: in route-4, buffers that setup repair removed
+# or cloned left 51 nets over the slew limit at this very estimate.
+proc repair_route {title report} {
+    global_route -start_incremental
+    repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
+        -skip_buffer_removal
+    repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+    repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    legalize $::build/6_1_placement.rpt
+    route_globally $::build/6_1_congestion_repair.rpt -end_incremental
+    estimate_parasitics -global_routing
+    report_to $report {
+        report_summary $title
+        report_insertion
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 20
+    }
+}
+
+proc diodes {} {
+    set count 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(ANTENNA_DIODE)} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc protect_antennas {} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) \
+        -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+    legalize $::build/6_1_placement.rpt
+    puts "antenna diodes: [diodes]"
+}
+
+# Antennas first, since the diodes load the nets they protect and repair
+# should see them. Repair after the antenna repair in one session stops with
+# EST-0104 (inconsistent parasitics state, route-6) once parasitics have been
+# estimated before it, so the estimate comes only after the diodes.
+protect_antennas
+
+# Repair against global-route parasitics. Long nets are cut into repeated
+# stretches, since a buffer near a far pin is cheaper than the string of
+# diodes that the antenna rule otherwise calls for. A last antenna repair
+# covers the nets that repair made.
+estimate_parasitics -global_routing
+report_to $build/6_1_global_route.rpt {
+    report_summary "global route, diodes in"
+    report_insertion
+}
+if {$::env(ROUTE_REPAIR_TIMING)} {
+    repair_route "global route, diodes in, repaired" $build/6_1_global_route_repair.rpt
+    protect_antennas
+}
+
+place_decap
+write_stage 6_1_global_route
+
