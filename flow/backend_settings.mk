@@ -50,6 +50,8 @@ ROUTE_REPAIR_TIMING = 1
 # Nets longer than the wire limit get repeaters, which also spares diodes.
 ROUTE_SLEW_MARGIN = 25
 ROUTE_MAX_WIRE_LENGTH = 1000
+# Antenna repair at global route, iterations and margin; after the detailed
+# route the ECO stage repairs in rounds of one iteration and a detailed route.
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
 ANTENNA_ITERATIONS = 5
 ANTENNA_RATIO_MARGIN = 30

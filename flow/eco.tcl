@@ -109,6 +109,13 @@ remove_fillers
 set cells_before [cells]
 set pins_before [net_pins]
 
+# Antenna violations that the route stage left are repaired ahead of the
+# ECO's route, so that their nets are routed again with the changed ones.
+set antennas_before [check_antennas]
+if {$antennas_before} {
+    repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+}
+
 # Withdrawn cells (ECO_WITHDRAWN, as name patterns) give way to the nearest
 # allowed size of their family. A family with no allowed size left, such as
 # the delay cells, falls back to buf when the cell has only the pins A and X.
@@ -311,8 +318,8 @@ foreach name [dict keys $changed] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-set summary [format "%d new cells, %d resized or moved, %d removed, %d nets routed again" \
-    $new_cells $moved_cells $removed_cells [dict size $changed]]
+set summary [format "%d new cells, %d resized or moved, %d removed, %d nets routed again, %d antenna violations on arrival" \
+    $new_cells $moved_cells $removed_cells [dict size $changed] $antennas_before]
 puts "ECO: $summary"
 
 # Nothing to route

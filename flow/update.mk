@@ -91,7 +91,7 @@ UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BU
 
 .PHONY: eco-update signoff-update check-clocks-update check-clocks-fault-update \
 	check-floorplan-update check-floorplan-start-fault-update check-withdrawn-update \
-	check-withdrawn-fault-update
+	check-withdrawn-fault-update scan-shift-update xcheck-final-update gate-window-final-update
 
 # Only the first make has these rules, since in the ECO build's own make
 # the two folders are one.
@@ -109,12 +109,16 @@ $(UPDATE_BUILD)/start.stamp: $(UPDATE_FILES) FORCE
 # The signed-off database, fill and all, is the ECO's routed start. A new
 # start or kit drops the ECO's stamp, so that the ECO runs again.
 $(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb &: $(UPDATE_BUILD)/start.stamp
-	cp $(UPDATE_INSTALLED)/1_synth.v $(UPDATE_BUILD)/1_synth.v
+	mkdir -p $(UPDATE_BUILD)
+	cp $(UPDATE_INSTALLED)/1_synth.v $(UPDATE_INSTALLED)/4_1_scan_chains.rpt $(UPDATE_BUILD)/
 	cp $(UPDATE_INSTALLED)/6_final.odb $(UPDATE_BUILD)/6_route.odb
 	rm -f $(UPDATE_BUILD)/6_eco.stamp
 
 eco-update: $(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb
 	$(MAKE) $(UPDATE_ARGS) gds views
+
+# The hand-off views are the ECO build's.
+views: eco-update
 
 # Own checks on the ECO build
 check-clocks-update:
@@ -137,10 +141,15 @@ check-withdrawn-update:
 check-withdrawn-fault-update:
 	$(MAKE) check-withdrawn-fault WITHDRAWN_NETLIST=$(UPDATE_BUILD)/views/$(SYNTH_TOP).v
 
+# Scan shift, four-state reset and the clock-gate window on the ECO netlist
+scan-shift-update xcheck-final-update gate-window-final-update:
+	$(MAKE) $(UPDATE_ARGS) CHECK_BUILD=$(UPDATE_BUILD)/checks $(@:-update=)
+
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
 UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-floorplan-update \
-	check-floorplan-start-fault-update check-withdrawn-update check-withdrawn-fault-update
+	check-floorplan-start-fault-update check-withdrawn-update check-withdrawn-fault-update \
+	scan-shift-update xcheck-final-update gate-window-final-update
 
 signoff-update: eco-update
 	@failed=""; \

@@ -27,7 +27,14 @@ Runs
   again ahead of the repair. The route stage now runs the antenna repair on
   the first global route, estimates after it, repairs once with the diodes
   in place, and repairs antennas again for the nets that repair made.
-- ``route-7``: the route stage as committed.
+- ``route-7``: the route stage as committed at ``6a52227``.
+- ``route-8``: the route stage split in two sessions (``c9a3947``). The
+  global-route session is route-7's first half command for command, so
+  route-7's ``6_1_global_route.odb`` (same inputs, same stamp) was kept and
+  the detailed route ran from it. Its passes read the same violation counts
+  as route-7's (39,640, 22,520, 20,626, ...). Antenna rounds after the
+  detailed route now belong to the ECO stage, which repairs the violations
+  it finds on arrival ahead of its own route.
 
 Placement and tree (place-5, cts-6)
 -----------------------------------

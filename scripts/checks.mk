@@ -49,7 +49,7 @@ ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci c
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
-.PHONY: signoff scan-shift scan-shift-fault xcheck-final gate-window-final
+.PHONY: signoff signoff-installed scan-shift scan-shift-fault xcheck-final gate-window-final
 scan-shift: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
 		$(FLOW_BUILD)/4_1_scan_chains.rpt
@@ -76,7 +76,7 @@ xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 OWN_CHECKS := check-clocks check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault \
 	gate-window-final
 
-signoff: gds views
+signoff-installed: gds views-installed
 	@failed=""; \
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 		|| failed="$$failed check-floorplan"; \
@@ -84,4 +84,13 @@ signoff: gds views
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
+
+# The installed-kit design, then the kit-update ECO on its final database,
+# each with its sign-off configuration and own checks. Both run, and the
+# target fails if either failed.
+signoff:
+	@failed=""; \
+	$(MAKE) signoff-installed || failed="$$failed signoff-installed"; \
+	$(MAKE) signoff-update || failed="$$failed signoff-update"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
