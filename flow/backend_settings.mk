@@ -69,6 +69,10 @@ ECO_CAP_MARGIN = 10
 ECO_SETUP_MARGIN = 0.03
 ECO_HOLD_MARGIN = 0.05
 ECO_REPAIR_TNS = 100
+# Buffer put beside the driver of a net that a detour in the detailed route
+# left over its limit. buf_8 drives the 0.22 pF of route-8's longest detour
+# within 0.3 ns.
+ECO_DETOUR_BUFFER = sky130_fd_sc_hd__buf_8
 # The incremental global route of the changed nets runs among the routed
 # wires. It overflowed by 3,400 with the route stage's adjustments and by
 # 3,033 without them (eco-2), so the ECO holds no capacity back.

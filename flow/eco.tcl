@@ -227,6 +227,48 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
 }
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Nets that still break the slew or load limit at their extracted wiring
+# after repair ran long detours in the detailed route (up to eleven times
+# their half perimeter in route-8), which repair's Steiner estimate does not
+# see. Each gets a buffer beside its driver, and both halves are routed again.
+proc over_limit_nets {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set nets [dict create]
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+        }
+    }
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$count && ![dict size $nets]} {
+        fail "$count pins over the slew or load limit, and none read from the report"
+    }
+    return [dict keys $nets]
+}
+set detours 0
+foreach name [over_limit_nets] {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        utl::warn FLW 6 "net $name is over its limit, and is a clock net, held, or driven by no cell"
+        continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_detour_$detours -net_name eco_detour_net_$detours
+    incr detours
+}
+puts "ECO: $detours nets buffered at their driver"
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
 report_to $build/6_eco_repair.rpt {
