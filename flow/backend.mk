@@ -111,6 +111,9 @@ check-clocks: $(VIEW_FILES)
 	CLOCK_CORNER=ss CLOCK_SPEF=$(VIEWS_BUILD)/$(SYNTH_TOP)_$(VIEW_NAME_SS).spef \
 		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ss.log scripts/check_clocks.tcl \
 		|| failed="$$failed ss"; \
+	CLOCK_CORNER=tt CLOCK_SPEF=$(FLOW_BUILD)/check_clocks_tt.spef \
+		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_tt.log scripts/check_clocks.tcl \
+		|| failed="$$failed tt"; \
 	CLOCK_CORNER=ff CLOCK_SPEF=$(VIEWS_BUILD)/$(SYNTH_TOP)_$(VIEW_NAME_FF).spef \
 		$(OPENROAD) -log $(FLOW_BUILD)/check_clocks_ff.log scripts/check_clocks.tcl \
 		|| failed="$$failed ff"; \

@@ -102,3 +102,5 @@ CLOCK_MAX_INSERTION = 3.5
 CLOCK_MAX_SKEW = 0.6
 CLOCK_FAULT_SKEW = 0.02
 CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+CLOCK_LIB_TYPICAL = $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CLOCK_RULES_NOM = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre

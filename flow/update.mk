@@ -87,7 +87,9 @@ UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BU
 	RCX_RULES_MAX=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MAX)) \
 	RCX_RULES_MIN=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MIN)) \
 	TECH_LEF=$(KIT_UPDATE)/techlef/$(notdir $(TECH_LEF)) LAYER_RC_TCL=$(KIT_UPDATE)/layer_rc.tcl \
-	ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 CLOCK_DB=$(UPDATE_BUILD)/6_final.odb
+	ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 CLOCK_DB=$(UPDATE_BUILD)/6_final.odb \
+	CLOCK_LIB_TYPICAL=$(KIT_UPDATE)/lib/$(notdir $(CLOCK_LIB_TYPICAL)) \
+	CLOCK_RULES_NOM=$(KIT_UPDATE)/rules/$(notdir $(CLOCK_RULES_NOM))
 
 .PHONY: eco-update signoff-update check-clocks-update check-clocks-fault-update \
 	check-floorplan-update check-floorplan-start-fault-update check-withdrawn-update \

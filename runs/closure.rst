@@ -77,8 +77,91 @@ minutes on a machine shared with two ECO trials. check_antennas then found
 detailed route was at 908 violations after six passes when the session
 ended, so route-7 wrote no routed database.
 
-Post-route repair (eco-2, eco-3)
+Detailed route (route-8)
+------------------------
+
+The detailed route from route-7's global-route database repeated route-7's
+passes exactly (39,640, 22,520, 20,626, 8,001 ... 4, 4, 0 violations, 22
+passes, 77 minutes on eight threads):
+
+::
+
+   router violations 0
+   antenna violations 62
+   routed yes
+   Design area 3466583 um^2 50% utilization.
+
+Extracted at both corners, with the same rules as sign-off, the routed
+database read (``6_eco_before.rpt``, and a partial sign-off run ``trial8``
+of the clocks, slack and electrical checks on the same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-2 (sign-off)
+     - route-8, own extraction
+     - route-8, sign-off ``trial8``
+   * - Setup at ss, func
+     - -0.130 ns
+     - -0.041 ns
+     - -0.016 ns
+   * - Hold at ff
+     - +0.029 ns
+     - +0.054 ns
+     - +0.053 ns
+   * - Pins over the slew limit at ss
+     - 1,555
+     - 123
+     - 123
+   * - Pins over the slew limit at tt
+     - 26
+     - not timed
+     - 13
+   * - Pins over the load limit at ss
+     - 0
+     - 5
+     - 5
+   * - Clock slew at tt
+     - 338 ps (34 pins over)
+     - not timed
+     - 91.5 ps (0 over)
+   * - Mean clock arrival at ss, clk and cfg_clk
+     - 2.917, 3.085 ns
+     - not timed
+     - 2.944, 3.082 ns
+
+The clock slew item passes in ``trial8``, so its pending row was taken out.
+The 123 slew pins sit on 21 nets. Their wire capacitance, read as length at
+0.18 fF/um, is 1.7 to 11 times the half perimeter of their pins: the
+detailed router took detours around the curve registers and past the
+pass-2 SRAMs.
+
+::
+
+   net                          pins  half perimeter  wire as length  driver
+   _26466_                         2       177.6 um       1238.9 um   nand4_4
+   net1316                         2       207.4 um       1486.7 um   buf_8
+   net2160                         3       200.7 um       1771.7 um   buf_6
+   u_pass2...u_sram.dout1[15]      3        66.0 um        718.9 um   SRAM dout1
+   u_regs.staging_curve[14][7]     6       222.8 um       1221.1 um   sdfxtp_2
+
+Post-route repair (eco-4, eco-5)
 --------------------------------
+
+``eco-4`` ran the stage as committed at ``acf4722`` on route-8. Its repair
+of the 62 antenna nets found on arrival put in 264 diodes, and repair took
+setup at ss from -0.041 to +0.089 ns at its estimate; but 32 slew pins and 2
+load pins stayed over, although repair_design reported none left. It reads
+those nets with a Steiner estimate of their length, which does not have the
+detours. ``eco-4`` was stopped during its detailed route. The stage now puts
+a buf_8 beside the driver of each net still over its limit after repair,
+and both halves are routed again (``ac148b8``). On route-8 that left no pin
+over either limit at the estimate (5 nets buffered), and ``eco-5`` is the
+stage with that change.
+
+Post-route repair trials (eco-2, eco-3)
+---------------------------------------
 
 The stage was tried on a copy of the route-4 database, on four and six
 threads, before it went into the chain.

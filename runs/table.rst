@@ -278,3 +278,23 @@ wires before routing. A dash means the stage does not give the figure.
      - 0 after the first route, 40 antenna nets
      - 270 cells added, 2,580 nets rerouted
      - kit_update_eco
+   * - route-8
+     - c9a3947
+     - detailed route from route-7's global-route database, to 0 violations in 22 passes (77 min); antenna rounds left to the ECO
+     - -0.041 (own extraction), -0.016 (sign-off trial8)
+     - -0.041
+     - +0.302 (ss), +0.054 (ff)
+     - 0
+     - 0, 62 antenna nets
+     - 123 slew pins at ss on 21 detoured nets; clock slew at tt 91.5 ps (trial8)
+     - closure
+   * - eco-4
+     - acf4722
+     - post-route repair on route-8; stopped in its detailed route
+     - +0.089 (repair estimate)
+     - 0
+     - +0.302 (ss), +0.054 (ff)
+     - 16 (incremental)
+     - -
+     - 32 slew and 2 load pins left by repair (detours); 264 diodes on the 62 antenna nets
+     - closure

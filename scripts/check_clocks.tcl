@@ -9,6 +9,9 @@ switch $corner {
     ss {
         set liberty $::env(LIB_SLOW)
     }
+    tt {
+        set liberty $::env(CLOCK_LIB_TYPICAL)
+    }
     ff {
         set liberty $::env(LIB_FAST)
     }
@@ -16,7 +19,10 @@ switch $corner {
         fail "unknown corner $corner"
     }
 }
-foreach path [list $::env(CLOCK_DB) $::env(CLOCK_SPEF) $::env(SDC_FUNC)] {
+# The views carry no typical SPEF, so tt is extracted here with the nominal rules.
+set inputs [list $::env(CLOCK_DB) $::env(SDC_FUNC) $liberty]
+lappend inputs [expr {$corner eq "tt" ? $::env(CLOCK_RULES_NOM) : $::env(CLOCK_SPEF)}]
+foreach path $inputs {
     if {![file exists $path]} {
         fail "missing $path"
     }
@@ -26,6 +32,11 @@ define_corners $corner
 read_liberty -corner $corner $liberty
 read_liberty -corner $corner $::env(SRAM_LIB)
 read_db $::env(CLOCK_DB)
+if {$corner eq "tt"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(CLOCK_RULES_NOM)
+    write_spef $::env(CLOCK_SPEF)
+}
 read_spef -corner $corner $::env(CLOCK_SPEF)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
