@@ -2,56 +2,139 @@ Birdwing-LTM integration notes
 ==============================
 
 Birdwing-LTM is delivered as one flat hard macro, ``birdwing_ltm``, for the
-camera SoC's top level on sky130hd. This note gives what the top needs to
-place, connect and time it. The ports and their behaviour are in the
+camera SoC's top level on sky130hd. It holds the whole tone mapper, its ten
+512x32 SRAMs and its own clock trees, and is signed off on its own at ss,
+1.60 V, 100 C with 5% OCV. This note gives what the top needs to place,
+connect and time it. The ports and their behaviour are in the Birdwing-LTM
 interface document, and the arithmetic in the plan.
 
-Clocks and resets
------------------
+The views handed over are those of the kit-update build, the design taken
+onto the late kit update (met1 to met3 capacitance 12% higher, the delay
+cells, clkbuf_1, clkinv_1 and fa_1 withdrawn) by ECO. Every figure below
+names the run and the build it comes from.
 
-``clk`` (77.76 MHz) and ``cfg_clk`` (38.88 MHz) must come from one generator,
-with ``cfg_clk`` divided from ``clk`` and its rising edges on rising edges of
-``clk``. The block times every path between them as synchronous and has no
-synchronizer, so a free-running or phase-shifted ``cfg_clk`` is not allowed.
-Both trees inside the block are built for at most 3.5 ns of insertion delay
-and under 0.6 ns of skew, to match the neighbours' trees.
+Instantiation
+-------------
 
-Both resets are synchronous to their own clock. At power-up, hold ``rst_n``
-and ``cfg_rst_n`` low together for at least four ``clk`` cycles with both
-clocks running. Later, either reset may be used alone, with the lengths and
-effects that the interface document gives.
+The macro is instantiated like any other module. Every port is a single
+net at the top. The scan ports must be connected even when the top does not
+use the block's chains: ``scan_en`` low, ``scan_in`` tied, ``scan_out`` left
+open.
 
-Pins and floorplan
-------------------
+::
+
+   birdwing_ltm u_ltm (
+       .clk(ltm_clk), .rst_n(ltm_rst_n),
+       .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
+       .s_axis_tdata(raw_tdata), .s_axis_tvalid(raw_tvalid),
+       .s_axis_tuser(raw_tuser), .s_axis_tlast(raw_tlast),
+       .m_axis_tdata(disp_tdata), .m_axis_tvalid(disp_tvalid),
+       .m_axis_tuser(disp_tuser), .m_axis_tlast(disp_tlast),
+       .s_axil_awaddr(ltm_awaddr), .s_axil_awvalid(ltm_awvalid), ...
+       .s_axil_rdata(ltm_rdata), .s_axil_rresp(ltm_rresp),
+       .s_axil_rvalid(ltm_rvalid), .s_axil_rready(ltm_rready),
+       .scan_en(scan_en), .scan_in(ltm_scan_in), .scan_out(ltm_scan_out));
+
+The RTL has no supply ports. The layout's ``VPWR`` and ``VGND`` pins are
+joined to the top's grid in layout (see Power).
+
+The views are built by ``make views`` under ``build/birdwing_ltm_update/``
+(the GDS beside them as ``6_final.gds``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Layer
-     - Pins
-   * - west
-     - met3
-     - ``s_axis_*``, level with the pass-1 read channel
-   * - east
-     - met3
-     - ``m_axis_*``
-   * - north
-     - met2
-     - ``s_axil_*``
-   * - south, middle
-     - met2
-     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_*``
+   * - View
+     - File
+   * - Layout
+     - ``6_final.gds``
+   * - Abstract
+     - ``views/birdwing_ltm.lef``
+   * - Timing, ss 1.60 V 100 C and ff 1.95 V -40 C
+     - ``views/birdwing_ltm_ss_100C_1v60.lib``, ``views/birdwing_ltm_ff_n40C_1v95.lib``
+   * - Netlist
+     - ``views/birdwing_ltm.v``
+   * - Parasitics at both corners
+     - ``views/birdwing_ltm_ss_100C_1v60.spef``, ``views/birdwing_ltm_ff_n40C_1v95.spef``
+   * - Constraints, functional and shift mode
+     - ``views/birdwing_ltm.func.sdc``, ``views/birdwing_ltm.shift.sdc``
+   * - Pin order
+     - ``views/birdwing_ltm.pin_order.cfg``
 
-The die is a 3:2 rectangle of about 3,283 x 2,189 um (run ``gpl-ci``).
-Signals inside the block use met1 to met4. The supply pins, ``VPWR`` and
-``VGND``, are the block's met5 straps, which the top's grid connects to.
+Each Liberty view is written in a session with only its own corner loaded,
+so the fast view carries the fast clock-to-output delays.
 
-Timing budgets at the boundary
-------------------------------
+Power
+-----
+
+The supply pins ``VPWR`` and ``VGND`` are the block's horizontal met5
+straps, 1.6 um wide at a 27.2 um pitch, across the full width of the die.
+The top's grid joins them on met5, for example with a macro grid that only
+connects to the block's pins. Met5 carries no signal inside the block. Below
+it the block has its own met4 straps (1.6 um at 27.14 um) and met1 rails,
+and the SRAMs take their supplies (``vccd1``, ``vssd1``) from the met5 straps
+that cross them.
+
+The logic and SRAMs draw about 170 mW on the sign-off workload at ss, of
+which 118 mW is the SRAMs' share from their typical-only model, and the static
+drop inside the block is 1.19 mV (0.07%) with the grid fed over all its
+met5 straps (sign-off ``power`` and ``ir`` of ``full-2``). Both are
+estimates, and the ECO builds have not been measured yet.
+
+Clocks
+------
+
+``clk`` (77.76 MHz, 12.86 ns) and ``cfg_clk`` (38.88 MHz, 25.72 ns) must come
+from one generator, with ``cfg_clk`` divided from ``clk`` and each of its
+rising edges on a rising edge of ``clk``. The block times every path between
+them as synchronous and has no synchronizer, so a free-running or
+phase-shifted ``cfg_clk`` is not allowed.
+
+The trees inside the block start at the clock ports. The top matches its own
+trees to the insertion delays below, which are the latest arrival at any
+register, SRAM or clock-gate clock pin, and balances the two clocks against
+each other by the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` latest
+     - ``clk`` skew
+     - ``cfg_clk`` latest
+     - ``cfg_clk`` skew
+   * - ss, 1.60 V, 100 C
+     - 3.373 ns
+     - 0.464 ns
+     - 3.381 ns
+     - 0.316 ns
+   * - tt, 1.80 V, 25 C
+     - 1.918 ns
+     - 0.299 ns
+     - 1.935 ns
+     - 0.180 ns
+   * - ff, 1.95 V, -40 C
+     - 1.294 ns
+     - 0.202 ns
+     - 1.321 ns
+     - 0.116 ns
+
+These come from the own clock check on the routed database of the
+installed-kit build (``route-8``, extracted with the kit's max, nominal and
+min rules), before its post-route repair. The post-route repair keeps the
+tree. The kit-update build is not yet made, and the capacitance what-if of
+the update (``whatif-1``) adds about 0.09 ns at ss, so the final figures
+will differ from these. The limit is 3.5 ns of insertion and 0.6 ns of skew
+at every corner. Sign-off reads the mean arrival at the port registers:
+2.944 ns (``clk``) and 3.082 ns (``cfg_clk``) at ss on the same database
+(sign-off ``trial8``).
+
+Port timing
+-----------
 
 The block is built against these external delays at ss, 1.60 V, 100 C, with
-0.4 ns of setup and 50 ps of hold uncertainty.
+0.4 ns of setup and 50 ps of hold uncertainty. Hold budgets are 0 ns outside
+the block on every port.
 
 .. list-table::
    :header-rows: 1
@@ -73,9 +156,62 @@ The block is built against these external delays at ss, 1.60 V, 100 C, with
      - 12.9 ns
      - 12.42 ns
 
-Port delays count from the mean clock arrival at the block's registers, so
-the top must place its own launching and capturing registers on that
-arrival.
+Port delays count from the mean clock arrival at the block's port
+registers, so the top must place its own launching and capturing registers
+on that arrival. Sign-off checked that every port register of the block lies
+within 0.5 ns (``clk``) and 0.77 ns (``cfg_clk``) of that mean.
+
+Resets
+------
+
+Both resets are synchronous to their own clock and act on the rising edges
+at which they are sampled low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 4 ``clk`` cycles
+     - Pixel path, counters, status and output stream; the committed
+       parameters stay
+   * - ``cfg_rst_n`` alone
+     - 2 ``cfg_clk`` cycles
+     - AXI4-Lite slave and staging registers
+   * - Both together
+     - 4 ``clk`` cycles, overlapping
+     - Everything, with the parameters back to their reset values
+
+At power-up both must be low together for at least four ``clk`` cycles with
+both clocks running.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - met3
+     - ``s_axis_*``, level with the pass-1 read channel
+   * - east
+     - met3
+     - ``m_axis_*``
+   * - north
+     - met2
+     - ``s_axil_*``
+   * - south, middle
+     - met2
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_*``
+
+``pin_order.cfg`` lists the pins of each edge in order along it. The die is
+3,283.23 x 2,188.82 um, and the pins, the outline and the SRAM places are the
+same in both builds (the kit-update build's frozen and floorplan checks).
 
 Scan
 ----
@@ -85,16 +221,37 @@ Every flop is a scan flop in one of eight chains, ``scan_in[k]`` to
 ``cfg_clk``. Shift runs at 20 MHz with ``scan_en`` high and both clocks in
 phase. The chain lengths are in ``4_1_scan_chains.rpt`` of each build.
 
-Power
------
+SRAM model
+----------
 
-Each SRAM is budgeted at 8 mW from its typical-only model, and the logic at
-about 25 mW at ss, so the block draws about 65 mA. The static drop target is
-3% of 1.60 V, 48 mV, inside the block.
+The SRAM macro ships with a typical-only timing and power view
+(``TT_1p8V_25C``). The block's constraints derate its cell delays by 10%
+(0.90 early, 1.10 late) at every corner, and every figure that involves an
+SRAM path or SRAM power rests on that model and is an estimate. The top
+should keep the same derate on its own paths into the block's SRAM-facing
+logic.
 
-Hand-off views
---------------
+What sign-off covered
+---------------------
 
-The GDS, LEF abstract, Liberty at ss and ff, netlist, SPEF, SDC and pin order
-are built by make from the routed database. They are not built yet, because
-routing is still open (see the README).
+Sign-off is the ``signoff`` command with ``signoff/birdwing_ltm.toml``
+(installed kit) and ``signoff/birdwing_ltm_update.toml`` (kit update). Its
+checks cover function (the bench on the RTL and on the synthesized and final
+netlists, coverage, mutants), logic (equivalence of the final netlist to the
+synthesized one and to the RTL, structure, clock-domain crossings),
+layout (placement, macros, power grid, routing, antennas, DRC and LVS with
+the kit's decks, power and static drop) and timing (both modes at ss, tt
+and ff with extracted parasitics, slack, clock tree and port skew, slew and
+load limits, the SDC against the specification's budgets, and exceptions).
+The project's own checks add scan shift through every chain, the four-state
+reset check and the clock-gate window bench on the final netlist, the
+floorplan and scan check, the withdrawn-cell check of the kit update, and
+clock insertion and skew at each corner.
+
+It does not cover signal integrity (crosstalk delay or noise), electromigration,
+dynamic drop, or the SRAM beyond its typical-only model, and the block has not
+been timed flat inside the top.
+
+The last whole sign-off run is ``full-2`` (SIGNOFF OPEN). Neither the closure
+build of the installed kit nor the kit-update build has been through sign-off
+yet (see the README).

@@ -62,7 +62,8 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 
 # Engineering change on the routed database: repair against the stage's own
 # extraction, with only the changed nets routed again. The check session
-# extracts the result and fails it where any figure came out worse.
+# extracts the result and fails it where any figure came out worse; a
+# rejected database is kept as 6_eco_rejected.odb to be read.
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
 		flow/eco_check.tcl flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
@@ -70,8 +71,9 @@ $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 	ECO_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log flow/eco.tcl \
 		&& ECO_STEP=repair $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl \
-		&& ECO_STEP=check $(OPENROAD) -log $(FLOW_BUILD)/6_eco_check.log flow/eco.tcl \
 		|| { rm -f $@; exit 1; }
+	ECO_STEP=check $(OPENROAD) -log $(FLOW_BUILD)/6_eco_check.log flow/eco.tcl \
+		|| { mv -f $@ $(FLOW_BUILD)/6_eco_rejected.odb; exit 1; }
 
 # Fill, final database and DEF
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE

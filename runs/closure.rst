@@ -160,6 +160,56 @@ and both halves are routed again (``ac148b8``). On route-8 that left no pin
 over either limit at the estimate (5 nets buffered), and ``eco-5`` is the
 stage with that change.
 
+``eco-5`` (commit ``ac148b8``, eight threads) ran to its extracted check:
+
+::
+
+   ECO: 292 new cells, 21 resized or moved, 0 removed, 279 nets routed again, 62 antenna violations on arrival
+   global route overflow 17
+   router violations 0
+   antenna violations 0
+   == routed, extracted
+   ss setup worst -0.041 total -0.041, hold worst 0.302 total 0.000
+   ff setup worst 4.717 total 0.000, hold worst 0.054 total 0.000
+   pins over max slew 123, over max capacitance 5
+   == after the ECO, extracted
+   ss setup worst -0.108 total -0.317, hold worst 0.312 total 0.000
+   ff setup worst 4.729 total 0.000, hold worst 0.057 total 0.000
+   pins over max slew 53, over max capacitance 0
+   [ERROR FLW-0001] the ECO made timing worse: ss setup worst -0.041 to -0.108, ss setup total -0.041 to -0.317
+
+The stage's own detailed route took 56 minutes to no violations, and its
+antenna rounds two more detailed routes (18 nets and 36 diodes, then one net
+and 5 diodes; 43 and 7 minutes). The check rejected the result, so no final
+database was made, and make removed the stage's database on the failure. A
+rejected database is now kept as ``6_eco_rejected.odb``.
+
+Cause
+~~~~~
+
+The 53 pins lie on nets that repair changed, and which were routed again
+into the same detours. Repair times every net it touches with a Steiner
+estimate, so a net that it resized or buffered looked clean to it (+0.089 ns
+and no slew miss at its estimate), and its reroute met the same congestion.
+The detours are the global router's: on route-8 the guides of the detoured
+nets are as long as their wires.
+
+::
+
+   net        half perimeter   guides     routed wire
+   _26466_         177.6 um   1435.2 um      975.3 um
+   net1316         207.4 um   2132.1 um     1392.3 um
+   net2160         200.7 um   2684.1 um     1639.4 um
+
+All of them lie in one area, about x 2,860 to 3,085 um and y 1,740 to
+2,070 um: the north-east cluster of the register file's curve registers and
+the output unit's curve select. The global router needed 21 of its 50 extra
+iterations to remove the overflow there, while mean usage over the die is
+14%. The placement picture shows that cluster packed at the placement
+density (0.55) with large empty areas around it. The fix belongs in
+placement, so that the global router finds room there without detours,
+and the closure run has to go again from placement.
+
 Post-route repair trials (eco-2, eco-3)
 ---------------------------------------
 
@@ -194,8 +244,9 @@ after the ECO exist yet.
 What is not done
 ----------------
 
-The closure run has not reached sign-off. The route, the post-route repair,
-finish, stream, views, the own checks and ``signoff run`` remain. Every
-detailed route with its antenna rounds took over an hour here, and the ECO
-stage's full-design detailed route per antenna round is the slowest part of
-the chain.
+The closure run has not reached sign-off. Route-8 is routed to no violations
+and clock slew at tt now passes (sign-off ``trial8``), but the post-route
+repair of eco-5 left setup at ss at -0.108 ns and 53 pins over the slew
+limit, and its own check rejected it. Finish, stream, views, the own checks
+and ``signoff run`` have not run on the closure databases. DRC of npc.2 has
+not been seen on a closure GDS.

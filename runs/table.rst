@@ -298,3 +298,13 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 32 slew and 2 load pins left by repair (detours); 264 diodes on the 62 antenna nets
      - closure
+   * - eco-5
+     - ac148b8
+     - post-route repair on route-8 with detour buffers, routed and two antenna rounds to 0; rejected by its extracted check
+     - -0.108 (own extraction)
+     - -0.317
+     - +0.312 (ss), +0.057 (ff)
+     - 17 (incremental)
+     - 0, 0 antenna
+     - 53 slew pins at ss on rerouted nets in the north-east hotspot; 292 cells added, 279 nets rerouted
+     - closure
