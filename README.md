@@ -146,4 +146,4 @@ this machine (`full-2`); the route and post-route repair of the closure run
 took about 80 minutes of detailed routing each, and each antenna round of the
 repair another 7 to 45 minutes (`route-8`, `eco-5`).
 
-CI's run of `make ci` took about 8 minutes on this machine, with a route running beside it (commit `f974d24`).
+CI's run of `make ci` took about 10 minutes on this machine, with two placement trials beside it (commit `e3b7d84`).
