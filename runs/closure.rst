@@ -201,14 +201,16 @@ nets are as long as their wires.
    net1316         207.4 um   2132.1 um     1392.3 um
    net2160         200.7 um   2684.1 um     1639.4 um
 
-All of them lie in one area, about x 2,860 to 3,085 um and y 1,740 to
-2,070 um: the north-east cluster of the register file's curve registers and
-the output unit's curve select. The global router needed 21 of its 50 extra
-iterations to remove the overflow there, while mean usage over the die is
+The nine of them whose pins were read lie within x 2,827 to 3,248 um and
+y 1,696 to 2,123 um, in the north-east cluster of the register file's curve
+registers and the output unit's curve select (``routing_hotspot``). The global router needed 21 of its 50
+extra iterations to remove its overflow, while mean usage over the die is
 14%. The placement picture shows that cluster packed at the placement
 density (0.55) with large empty areas around it. The fix belongs in
 placement, so that the global router finds room there without detours,
-and the closure run has to go again from placement.
+and the closure run has to go again from placement. The placement trials
+of ``routing_hotspot`` cut the hotspot's detoured nets by 42 to 71% but
+took none of them away.
 
 Post-route repair trials (eco-2, eco-3)
 ---------------------------------------

@@ -308,3 +308,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0, 0 antenna
      - 53 slew pins at ss on rerouted nets in the north-east hotspot; 292 cells added, 279 nets rerouted
      - closure
+   * - gp-A to gp-E
+     - bfade3b
+     - placement trials from place-5's grid database, one global route each without a tree
+     - -0.15 to -1.74 (clk at placement)
+     - -
+     - -
+     - 0 after extra iterations
+     - -
+     - detoured nets 653 (base) to 402 (density 0.35); hotspot 238 to 69
+     - routing_hotspot
