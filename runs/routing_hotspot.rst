@@ -69,9 +69,27 @@ placement stage's own figure at ss for ``clk``, before the tree.
      - 69
      - 5.55 / 2.41
      - -1.21
+   * - F
+     - routability-driven, with the route stage's layer adjustments set before it
+     - 529
+     - 90
+     - 5.11 / 2.26
+     - -0.20
+   * - G
+     - routability-driven, 3 sites of padding on 1,624 curve and select registers
+     - 579
+     - 137
+     - 5.08 / 2.19
+     - -0.15
 
 Routability-driven placement alone takes the hotspot's detours down by 42%
-and does not cost setup at placement. Lower density and wider padding take
+and does not cost setup at placement. With the route stage's layer
+adjustments set before it (F), so that the placer's own congestion estimate
+sees the capacity that the router will have, it takes them down by 62% for
+0.05 ns of setup against A, the best trade of these trials. Padding given
+to instances ahead of global placement (G) changed nothing: G's placement
+equals A's, so the placer did not apply it, and instance padding is still
+untried. Lower density and wider padding take
 them down by up to 71% but cost 0.3 to 1.5 ns of setup at placement, which
 the later repairs would have to buy back with buffers in the same area. No
 trial took the detours away, which suggests that the cluster's wiring demand
@@ -82,10 +100,10 @@ these densities.
 Not yet tried
 -------------
 
-- Routability-driven placement with the route stage's layer adjustments set
-  before it, so that the placer sees the capacity the router will have.
 - Padding on the curve registers and the select cells alone, so that the
-  rest of the logic keeps its density.
+  rest of the logic keeps its density, in a form that the global placer
+  applies (for example cell inflation from a first placement).
+- F together with a density of 0.45 to 0.5.
 - Lower adjustments on met1 and met2 inside the hotspot only.
 
 None of these went through a clock tree or a detailed route, so the trials

@@ -308,7 +308,7 @@ wires before routing. A dash means the stage does not give the figure.
      - 0, 0 antenna
      - 53 slew pins at ss on rerouted nets in the north-east hotspot; 292 cells added, 279 nets rerouted
      - closure
-   * - gp-A to gp-E
+   * - gp-A to gp-G
      - bfade3b
      - placement trials from place-5's grid database, one global route each without a tree
      - -0.15 to -1.74 (clk at placement)
@@ -316,5 +316,5 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 0 after extra iterations
      - -
-     - detoured nets 653 (base) to 402 (density 0.35); hotspot 238 to 69
+     - detoured nets 653 (base) to 402 (density 0.35); hotspot 238 to 69; F (routability with the route's adjustments) 90 at -0.20 ns
      - routing_hotspot

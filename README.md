@@ -66,7 +66,12 @@ are estimates.
   3 to 13 times the half perimeter of their pins, `route-8`). These nets
   carry the slew and load misses, and the post-route repair reroutes the
   nets it changes into the same detours (`eco-5`). The fix belongs in
-  placement, and the closure run has to go again from there.
+  placement, and the closure run has to go again from there. Placement
+  trials (`runs/routing_hotspot.rst`) cut the hotspot's detoured nets at
+  global route by 42% (routability-driven placement, no setup cost at
+  placement), 62% (the same with the route stage's layer adjustments set
+  before it, 0.05 ns) and 71% (density 0.35, 0.9 ns of setup at placement),
+  and none took them away.
 - Kit update and release (`runs/kit_update_*.rst`): the updated technology,
   the withdrawn-cell check, the what-if and the ECO targets are in place,
   and `make signoff` now runs the installed build and then the ECO build with
