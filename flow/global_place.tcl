@@ -20,6 +20,9 @@ if {$::env(PLACE_TIMING_DRIVEN)} {
 }
 if {$::env(PLACE_ROUTABILITY)} {
     lappend options -routability_driven
+    foreach {layer adjustment} $::env(PLACE_LAYER_ADJUSTMENT) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
 }
 global_placement {*}$options
 

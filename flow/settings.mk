@@ -89,7 +89,13 @@ SIGNAL_LAYERS = met1-met4
 CLOCK_LAYERS = met3-met4
 PLACE_DENSITY = 0.55
 PLACE_PAD = 1
-PLACE_ROUTABILITY = 0
+# Routability-driven placement, with the route stage's layer adjustments set
+# ahead of it so that its congestion estimate counts the capacity the global
+# router will have: in trial gp-F the detoured nets in the north-east hotspot
+# fell from 238 to 90 at global route, for 0.07 ns of setup at placement
+# (``routing_hotspot`` record). Keep the adjustments equal to ROUTE_LAYER_ADJUSTMENT.
+PLACE_ROUTABILITY = 1
+PLACE_LAYER_ADJUSTMENT = met1 0.45 met2 0.35 met3 0 met4 0
 # Timing-driven placement kept two inner repair passes of 13,000 buffers each
 # and took over 40 minutes. Once, with its repair undone, it took 35 minutes
 # for 0.4 ns, so repair runs only after global placement.
