@@ -37,7 +37,7 @@ backend: gds views check-clocks
 
 # 5 Clock tree and timing repair
 $(FLOW_BUILD)/5_cts.stamp: $(FLOW_BUILD)/4_place.odb FORCE
-	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/cts.tcl flow/common.tcl \
+	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/cts.tcl flow/common.tcl flow/repair_common.tcl \
 		flow/settings.mk $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/4_place.odb
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
@@ -47,7 +47,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.stamp
 # one session, then the detailed route in another, so that a change to the
 # detailed route starts from the global route's database.
 $(FLOW_BUILD)/6_1_global_route.stamp: $(FLOW_BUILD)/5_cts.odb FORCE
-	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/route_global.tcl \
+	@$(BACKEND_STAMP) $@ --sections Run "Clock tree" Routing -- flow/route_global.tcl flow/repair_common.tcl \
 		flow/route_common.tcl flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/5_cts.odb
 
 $(FLOW_BUILD)/6_1_global_route.odb: $(FLOW_BUILD)/6_1_global_route.stamp

@@ -36,6 +36,9 @@ CTS_MACRO_MARGIN = 4
 CTS_SETUP_MARGIN = 0.5
 CTS_HOLD_MARGIN = 0.05
 CTS_REPAIR_TNS = 100
+# Chains of this many single-fanout rebuffer cells or more are taken out
+# after setup and hold repair, and repair runs again (repair_common.tcl).
+REPAIR_REBUFFER_CHAIN = 4
 
 # Routing
 # Layer capacity held back from the global router, as layer and fraction.
@@ -50,6 +53,10 @@ ROUTE_REPAIR_TIMING = 1
 # Nets longer than the wire limit get repeaters, which also spares diodes.
 ROUTE_SLEW_MARGIN = 25
 ROUTE_MAX_WIRE_LENGTH = 1000
+# Rounds of repair against the global route: the global route that ends a
+# round can detour the nets that repair changed, which left 51 slew pins at
+# this estimate in route-8, so a round follows while pins are over.
+ROUTE_REPAIR_ROUNDS = 3
 # Antenna repair at global route, iterations and margin; after the detailed
 # route the ECO stage repairs in rounds of one iteration and a detailed route.
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2

@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair at both corners
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/repair_common.tcl
 set_thread_count $::env(BACKEND_THREADS)
 
 open_stage $build/4_place.odb
@@ -564,6 +565,9 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+remove_rebuffer_chains \
+    [list -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)] \
+    [list -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)]
 legalize $build/5_cts_placement.rpt
 estimate_parasitics -placement
 global_connect

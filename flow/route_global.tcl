@@ -2,6 +2,7 @@
 # signals on met1 to met4. Detailed routing follows in a session of its own.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/route_common.tcl
+source $::env(FLOW_DIR)/repair_common.tcl
 set_thread_count $::env(BACKEND_THREADS)
 
 open_stage $build/5_cts.odb
@@ -54,13 +55,19 @@ proc route_globally {report args} {
     utl::teeStringBegin
     global_route -verbose -allow_congestion -congestion_report_file $report {*}$args
     set count [overflow [utl::teeStringEnd]]
-    if {$count} {
+    if {$count && $::overflow_allowed} {
+        utl::warn FLW 8 "global route leaves $count overflow after a repair round, see $report"
+    } elseif {$count} {
         write_stage 6_1_congested
         fail "global route leaves $count overflow, see $report and 6_1_congested.odb"
     }
 }
 
-# Global route
+# Global route. The incremental route after a later repair round may leave
+# a little overflow among the buffers it adds (10 in a trial on route-8's
+# tree database), which the detailed router clears as in the ECO stage; it
+# is reported, and the first route and round must end without any.
+set overflow_allowed 0
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -76,6 +83,9 @@ proc repair_route {title report} {
     repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
         -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)
+    remove_rebuffer_chains \
+        [list -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -skip_buffer_removal] \
+        [list -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)]
     repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
         -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
     legalize $::build/6_1_placement.rpt
@@ -120,8 +130,25 @@ report_to $build/6_1_global_route.rpt {
     report_summary "global route, diodes in"
     report_insertion
 }
+# The global route that ends a round can take the nets that repair changed
+# on detours; while pins are over their slew or load limit at the new
+# estimate, another round follows.
+proc over_limits {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 if {$::env(ROUTE_REPAIR_TIMING)} {
     repair_route "global route, diodes in, repaired" $build/6_1_global_route_repair.rpt
+    set round 1
+    while {[over_limits] && $round < $::env(ROUTE_REPAIR_ROUNDS)} {
+        puts "repair round $round leaves [over_limits] pins over their slew or load limit"
+        incr round
+        set overflow_allowed 1
+        repair_route "global route, diodes in, repair round $round" $build/6_1_global_route_repair_$round.rpt
+    }
+    set overflow_allowed 0
+    if {[over_limits]} {
+        utl::warn FLW 7 "[over_limits] pins over their slew or load limit after $round repair rounds"
+    }
     protect_antennas
 }
 
