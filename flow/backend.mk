@@ -63,17 +63,35 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 # Engineering change on the routed database: repair against the stage's own
 # extraction, with only the changed nets routed again. The check session
 # extracts the result and fails it where any figure came out worse; a
-# rejected database is kept as 6_eco_rejected.odb to be read.
+# rejected database is kept as 6_eco_rejected.odb to be read. A round whose
+# result still has items open (pins over a limit, a negative worst slack) is
+# followed by another from its database, up to ECO_ROUNDS; a later round
+# that the check rejects leaves the round before it as the result. Each
+# round's reports are kept with the round's number.
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
 		flow/eco_check.tcl flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
 
+ECO_REPORTS := 6_eco_before 6_eco_trim 6_eco_repair 6_eco 6_eco_after
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
-	ECO_STEP=extract $(OPENROAD) -log $(FLOW_BUILD)/6_eco_extract.log flow/eco.tcl \
-		&& ECO_STEP=repair $(OPENROAD) -log $(FLOW_BUILD)/6_eco.log flow/eco.tcl \
-		|| { rm -f $@; exit 1; }
-	ECO_STEP=check $(OPENROAD) -log $(FLOW_BUILD)/6_eco_check.log flow/eco.tcl \
-		|| { mv -f $@ $(FLOW_BUILD)/6_eco_rejected.odb; exit 1; }
+	@b=$(FLOW_BUILD); start=6_route; rm -f $$b/6_eco_round*.odb $$b/eco/open; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		log=$$([ $$round -eq 1 ] || echo _round$$round); \
+		echo "ECO round $$round from $$start.odb"; \
+		if ! { ECO_START=$$start ECO_STEP=extract $(OPENROAD) -log $$b/6_eco_extract$$log.log flow/eco.tcl \
+			&& ECO_START=$$start ECO_STEP=repair $(OPENROAD) -log $$b/6_eco$$log.log flow/eco.tcl; }; then \
+			rm -f $@; exit 1; \
+		fi; \
+		if ! ECO_STEP=check $(OPENROAD) -log $$b/6_eco_check$$log.log flow/eco.tcl; then \
+			mv -f $@ $$b/6_eco_rejected.odb; \
+			[ $$round -gt 1 ] || exit 1; \
+			echo "ECO round $$round rejected, round $$((round - 1)) kept"; \
+			cp $$b/$$start.odb $@; break; \
+		fi; \
+		for report in $(ECO_REPORTS); do cp $$b/$$report.rpt $$b/$${report}_round$$round.rpt; done; \
+		if [ "$$(cat $$b/eco/open)" = 0 ] || [ $$round -eq $(ECO_ROUNDS) ]; then break; fi; \
+		mv $@ $$b/6_eco_round$$round.odb; start=6_eco_round$$round; \
+	done
 
 # Fill, final database and DEF
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE

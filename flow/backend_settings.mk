@@ -54,8 +54,9 @@ ROUTE_REPAIR_TIMING = 1
 ROUTE_SLEW_MARGIN = 25
 ROUTE_MAX_WIRE_LENGTH = 1000
 # Rounds of repair against the global route: the global route that ends a
-# round can detour the nets that repair changed, which left 51 slew pins at
-# this estimate in route-8, so a round follows while pins are over.
+# round can detour the nets that repair changed, which left 67 pins over the
+# slew or load limit at this estimate in route-8, so a round follows while
+# pins are over.
 ROUTE_REPAIR_ROUNDS = 3
 # Antenna repair at global route, iterations and margin; after the detailed
 # route the ECO stage repairs in rounds of one iteration and a detailed route.
@@ -80,6 +81,23 @@ ECO_REPAIR_TNS = 100
 # left over its limit. buf_8 drives the 0.22 pF of route-8's longest detour
 # within 0.3 ns.
 ECO_DETOUR_BUFFER = sky130_fd_sc_hd__buf_8
+# A changed net counts as detoured by the ECO's global route when its guides
+# run longer than this ratio times its half perimeter plus this length (um),
+# the measure of the placement trials.
+ECO_DETOUR_RATIO = 3
+ECO_DETOUR_EXTRA = 100
+# Detailed routes again after a route that ends with violations, with the
+# wires of the nets in them destroyed.
+ECO_ROUTE_RETRIES = 2
+# Rounds of the ECO stage. eco-7's first round on route-9 left 21 pins over
+# the slew limit on one net that its antenna repair had rerouted (net9001,
+# 1,326 um of wire over 21 pins), which a second round reads extracted.
+ECO_ROUNDS = 3
+# Latest clock sink wanted at ss after the ECO: the 3.5 ns limit less the
+# 0.09 ns that the kit update's capacitance adds (capacitance what-if
+# record), and at most this many stand buffers are taken out to reach it.
+ECO_INSERTION_TARGET = 3.4
+ECO_TRIM_LIMIT = 20
 # The incremental global route of the changed nets runs among the routed
 # wires. It overflowed by 3,400 with the route stage's adjustments and by
 # 3,033 without them (eco-2), so the ECO holds no capacity back.

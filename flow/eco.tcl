@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/common.tcl
 set_thread_count $::env(BACKEND_THREADS)
 file mkdir $build/eco
 set step $::env(ECO_STEP)
+# The database that a round starts from: the routed one, then the last round's
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_route"}]
 
 # Extraction with the max rules for ss and the min rules for ff, as the views do
 proc extract {tag} {
@@ -51,9 +53,26 @@ proc report_figures {title values} {
     puts "pins over max slew [dict get $values slew], over max capacitance [dict get $values capacitance]"
 }
 
+# The latest clock sink, register, SRAM or clock gate, and its arrival
+proc latest_sink {} {
+    set latest ""
+    set arrival -1.0
+    set pins [all_registers -edge_triggered -clock_pins]
+    foreach gate [get_cells -quiet * -filter "ref_name == $::env(CTS_GATE_CELL)"] {
+        lappend pins {*}[get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    }
+    foreach pin $pins {
+        set time [get_property $pin arrival_max_rise]
+        if {$time > $arrival} {
+            set arrival $time
+            set latest $pin
+        }
+    }
+    return [list $latest $arrival]
+}
 switch $step {
     extract {
-        open_stage $build/6_route.odb
+        open_stage $build/$start.odb
         extract before
         exit
     }
@@ -68,7 +87,7 @@ switch $step {
 }
 
 # Timing of the routed database
-open_stage $build/6_route.odb
+open_stage $build/$start.odb
 time_extracted before
 repair_setup
 set block [ord::get_db_block]
@@ -226,6 +245,116 @@ foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Insertion trim. The tree stage pads early subtrees with stand buffers of
+# an estimated delay, and a padded subtree can end later than the latest
+# sink it was padded towards: on route-9 the latest sink at ss,
+# u_pass2.history[92]_reg, sat behind two stand buffers at 3.567 ns, over
+# the 3.5 ns limit. Once a round starts with nothing else open, the stand
+# buffer nearest the latest sink on its path is taken out, one at a time,
+# until the latest sink is at or under ECO_INSERTION_TARGET.
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc stand_buffer_above {iterm} {
+    while {$iterm ne ""} {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match *_pad_* [$inst getName]]
+            && [[$inst getMaster] getName] eq $::env(CTS_STAND_BUFFER)} {
+            return $inst
+        }
+        set iterm [clock_input $inst]
+    }
+    return ""
+}
+proc remove_stand_buffer {pad} {
+    set input [clock_input $pad]
+    set in_net [$input getNet]
+    set out_net ""
+    foreach iterm [$pad getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out_net [$iterm getNet]
+        }
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $pad} {
+            lappend loads $iterm
+        }
+    }
+    set in_touch [$in_net isDoNotTouch]
+    foreach object [list $pad $in_net $out_net] {
+        $object setDoNotTouch 0
+    }
+    foreach iterm [$pad getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $out_net
+    $in_net setDoNotTouch $in_touch
+}
+set open_before [expr {[dict get $before slew] + [dict get $before capacitance]}]
+foreach key [dict keys $before "* worst"] {
+    if {[dict get $before $key] < 0} {
+        incr open_before
+    }
+}
+set trimmed {}
+lassign [latest_sink] pin arrival
+set insertion_before $arrival
+if {!$open_before && $arrival > $::env(ECO_INSERTION_TARGET)} {
+    while {[llength $trimmed] < $::env(ECO_TRIM_LIMIT)} {
+        lassign [latest_sink] pin arrival
+        if {$arrival <= $::env(ECO_INSERTION_TARGET)} break
+        set pad [stand_buffer_above [sta::sta_to_db_pin $pin]]
+        if {$pad eq ""} {
+            utl::warn FLW 10 "no stand buffer above [get_full_name $pin] at [format %.3f $arrival] ns"
+            break
+        }
+        set name [$pad getName]
+        if {$keep_tree} {
+            foreach iterm [$pad getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set held [lsearch -all -inline -exact -not $held [$iterm getNet]]
+                }
+            }
+            set held [lsearch -all -inline -exact -not $held $pad]
+            dict unset tree_before $name
+        }
+        remove_stand_buffer $pad
+        lappend trimmed [format "%s above %s at %.3f ns" $name [get_full_name $pin] $arrival]
+    }
+}
+lassign [latest_sink] pin arrival
+report_to $build/6_eco_trim.rpt {
+    puts [format "ECO: latest clock sink %.3f ns before the trim, %.3f ns at %s after it; %d stand buffers taken out" \
+        $insertion_before $arrival [get_full_name $pin] [llength $trimmed]]
+    foreach line $trimmed {
+        puts "  $line"
+    }
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # Nets that still break the slew or load limit at their extracted wiring
@@ -396,6 +525,128 @@ if {$congestion} {
     utl::warn FLW 4 "the ECO's global route leaves $congestion overflow"
 }
 
+# The changed nets are timed by repair at a Steiner estimate, and in eco-5
+# their global route took 53 of them on detours round the north-east hotspot
+# that left pins over the slew limit. Each changed net whose guides run longer
+# than ECO_DETOUR_RATIO times its half perimeter plus ECO_DETOUR_EXTRA um, and
+# whose driver is weaker than the detour buffer, gets that buffer beside its
+# driver, and the two halves are routed globally again. One round.
+proc guide_length {net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy])}]
+    }
+    return [ord::dbu_to_microns $length]
+}
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+proc drive_size {master} {
+    if {[$master isBlock]} {
+        return 0
+    }
+    if {[regexp {_(\d+)$} [$master getName] -> size]} {
+        return $size
+    }
+    return 0
+}
+set detour_size [drive_size [[ord::get_db] findMaster $::env(ECO_DETOUR_BUFFER)]]
+set route_detours {}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set guides [guide_length $net]
+    set span [half_perimeter $net]
+    if {$guides <= $::env(ECO_DETOUR_RATIO) * $span + $::env(ECO_DETOUR_EXTRA)} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [drive_size [[$driver getInst] getMaster]] >= $detour_size} continue
+    lappend route_detours [list $name $driver $span $guides]
+}
+set detours_after_route 0
+if {[llength $route_detours]} {
+    global_route -start_incremental
+    set names_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set names_before [$inst getName] 1
+    }
+    foreach entry $route_detours {
+        lassign $entry name driver span guides
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_route_detour_$detours_after_route -net_name eco_route_detour_net_$detours_after_route
+        puts [format "ECO: %s detoured, half perimeter %.1f um, guides %.1f um" $name $span $guides]
+        incr detours_after_route
+    }
+    # insert_buffer makes the names unique, so the new cells are found by name
+    set new_buffers {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $names_before [$inst getName]]} {
+            lappend new_buffers [$inst getName]
+        }
+    }
+    if {[llength $new_buffers] != $detours_after_route} {
+        fail "[llength $new_buffers] new cells for $detours_after_route detour buffers"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] ni $new_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize $build/6_eco_detour_placement.rpt
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach buffer $new_buffers {
+        foreach iterm [[$block findInst $buffer] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set changed [$net getName] 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    utl::teeStringBegin
+    global_route -end_incremental -verbose -allow_congestion
+    set congestion [overflow [utl::teeStringEnd]]
+    if {$congestion} {
+        utl::warn FLW 4 "the ECO's global route leaves $congestion overflow after the detour buffers"
+    }
+}
+set summary "$summary, $detours_after_route detoured nets buffered after the global route"
+puts "ECO: $detours_after_route changed nets detoured by the global route and buffered at their driver"
+
 # Decap in the free sites, as in the route stage
 proc place_decap {} {
     filler_placement -prefix DECAP_ [concat $::env(DECAP_CELLS) $::env(FILL_CELLS)]
@@ -427,16 +678,58 @@ proc clear_congested_guides {} {
     return $count
 }
 
+# Nets named in the router's violation report
+proc drc_nets {report} {
+    set nets [dict create]
+    set in [open $report]
+    foreach line [split [read $in] "\n"] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source [split [string trim $sources] " "] {
+            regsub {^net:} $source {} name
+            foreach candidate [list $name [string map {\\ {}} $name]] {
+                set net [$::block findNet $candidate]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets [$net getName] 1
+                    break
+                }
+            }
+        }
+    }
+    close $in
+    return [dict keys $nets]
+}
+
+# A violation that the router's last passes leave (one in a trial on
+# route-8, through 20 passes) is retried once its nets lose their wires;
+# they are routed again in their guides.
+proc route_with_retries {options} {
+    detailed_route {*}$options
+    for {set retry 0} {$retry < $::env(ECO_ROUTE_RETRIES) && [drt::detailed_route_num_drvs]} {incr retry} {
+        set nets [drc_nets $::build/6_eco_drc.rpt]
+        if {![llength $nets]} {
+            fail "[drt::detailed_route_num_drvs] router violations, and no net read from $::build/6_eco_drc.rpt"
+        }
+        puts "ECO: [drt::detailed_route_num_drvs] router violations, [llength $nets] nets routed again: [join $nets]"
+        foreach name $nets {
+            set net [$::block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route {*}$options
+    }
+}
+
 # Detailed route and antenna rounds, one repair iteration a round as in the route stage
 set route_options [list -output_drc $build/6_eco_drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1]
-detailed_route {*}$route_options
+route_with_retries $route_options
 for {set round 0} {$round < $::env(ANTENNA_ROUTE_ROUNDS)} {incr round} {
     if {![check_antennas]} break
     remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
     place_decap
     puts "ECO: [clear_congested_guides] congested guides cleared"
-    detailed_route {*}$route_options
+    route_with_retries $route_options
 }
 
 # Checks

@@ -28,11 +28,28 @@ dict for {key value} $after {
     }
 }
 
+# Items still open after the ECO, for the next round to take
+set open [expr {[dict get $after slew] + [dict get $after capacitance]}]
+foreach key [dict keys $after "* worst"] {
+    if {[dict get $after $key] < 0} {
+        incr open
+    }
+}
+lassign [latest_sink] latest_pin latest_arrival
+if {$latest_arrival > $::env(ECO_INSERTION_TARGET)} {
+    incr open
+}
+set out [open $build/eco/open w]
+puts $out $open
+close $out
 report_to $build/6_eco_after.rpt {
     report_figures "routed, extracted" $before
     report_figures "after the ECO, extracted" $after
     puts "better: [join $better {, }]"
     puts "worse: [join $worse {, }]"
+    puts [format "latest clock sink %.3f ns at %s, target %.3f ns" $latest_arrival \
+        [get_full_name $latest_pin] $::env(ECO_INSERTION_TARGET)]
+    puts "items open: $open"
     report_check_types -max_slew -max_capacitance -violators
 }
 if {[llength $worse]} {
