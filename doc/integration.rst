@@ -75,11 +75,11 @@ it the block has its own met4 straps (1.6 um at 27.14 um) and met1 rails,
 and the SRAMs take their supplies (``vccd1``, ``vssd1``) from the met5 straps
 that cross them.
 
-The logic and SRAMs draw about 170 mW on the sign-off workload at ss, of
+The logic and SRAMs draw about 171 mW on the sign-off workload at ss, of
 which 118 mW is the SRAMs' share from their typical-only model, and the static
 drop inside the block is 1.19 mV (0.07%) with the grid fed over all its
-met5 straps (sign-off ``power`` and ``ir`` of ``full-2``). Both are
-estimates, and the ECO builds have not been measured yet.
+met5 straps (sign-off ``power`` and ``ir`` of ``full-4``). Both are
+estimates, and the kit-update build has not been measured.
 
 Clocks
 ------
@@ -104,30 +104,30 @@ each other by the same figures.
      - ``cfg_clk`` latest
      - ``cfg_clk`` skew
    * - ss, 1.60 V, 100 C
-     - 3.373 ns
-     - 0.464 ns
-     - 3.381 ns
-     - 0.316 ns
+     - 3.451 ns
+     - 0.674 ns
+     - 3.295 ns
+     - 0.416 ns
    * - tt, 1.80 V, 25 C
-     - 1.918 ns
-     - 0.299 ns
-     - 1.935 ns
-     - 0.180 ns
+     - 1.990 ns
+     - 0.444 ns
+     - 1.912 ns
+     - 0.236 ns
    * - ff, 1.95 V, -40 C
-     - 1.294 ns
-     - 0.202 ns
-     - 1.321 ns
-     - 0.116 ns
+     - 1.373 ns
+     - 0.324 ns
+     - 1.314 ns
+     - 0.157 ns
 
-These come from the own clock check on the routed database of the
-installed-kit build (``route-8``, extracted with the kit's max, nominal and
-min rules), before its post-route repair. The post-route repair keeps the
-tree. The kit-update build is not yet made, and the capacitance what-if of
-the update (``whatif-1``) adds about 0.09 ns at ss, so the final figures
-will differ from these. The limit is 3.5 ns of insertion and 0.6 ns of skew
-at every corner. Sign-off reads the mean arrival at the port registers:
-2.944 ns (``clk``) and 3.082 ns (``cfg_clk``) at ss on the same database
-(sign-off ``trial8``).
+These come from the own clock check on the final database of the
+installed-kit build (``eco-7``, extracted with the kit's max, nominal and
+min rules). Skew of ``clk`` at ss is over the 0.6 ns limit by 0.074 ns
+(``closure`` record); every other figure is within 3.5 ns of insertion and
+0.6 ns of skew. The kit-update build has not been measured, and the
+capacitance what-if of the update (``whatif-1``) adds about 0.09 ns at ss,
+so its figures will differ from these. Sign-off reads the mean arrival at
+the port registers at ss as 3.090 ns (``clk``) and 2.964 ns (``cfg_clk``),
+with 0.238 and 0.222 ns of skew among them (sign-off ``full-4``).
 
 Port timing
 -----------
@@ -252,6 +252,7 @@ It does not cover signal integrity (crosstalk delay or noise), electromigration,
 dynamic drop, or the SRAM beyond its typical-only model, and the block has not
 been timed flat inside the top.
 
-The last whole sign-off run is ``full-2`` (SIGNOFF OPEN). Neither the closure
-build of the installed kit nor the kit-update build has been through sign-off
-yet (see the README).
+The installed-kit build's last whole sign-off run is ``full-4``: SIGNOFF
+PASS, with the own clock check failing the skew of ``clk`` at ss (0.674 ns
+against 0.6 ns). The kit-update build has not been through sign-off yet
+(see the README).

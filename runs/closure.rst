@@ -243,12 +243,189 @@ violations (51 antenna nets, 106 diodes). Its second round (15 nets, 18
 diodes) was stopped to give the machine to route-7. No extracted figures
 after the ECO exist yet.
 
+Second pass from placement (place-6 to route-9)
+-----------------------------------------------
+
+The closure run went again from global placement, with three changes, each
+at a cause read in the runs above.
+
+- ``place-6`` (commit ``efecf75``): routability-driven global placement,
+  with the route stage's layer adjustments set before it (trial gp-F of
+  ``routing_hotspot``). Setup at ss before the tree: clk -0.202 ns, cfg_clk
+  -0.01 ns (place-5: -0.271 and +0.05).
+- ``cts-7`` (the tree stage at ``efecf75`` on place-6) ended at -0.432 ns at
+  ss. The path report of the database showed the cause: setup repair had
+  strung 40 ``rebuffer`` buf_1 cells in a row on a side branch of the path
+  from ``u_solver.scaled_square_3[0]_reg`` to ``u_solver.variance_4[10]_reg``
+  (7.1 ns of the path), and a second chain of 13 elsewhere; route-8's tree
+  database had chains of 13 and 6. Repair now lists chains of four or more
+  single-fanout rebuffer cells after setup and hold repair, removes them and
+  repairs again, in the tree stage and in each repair round at global route
+  (``05e547a``).
+- ``cts-8`` (``05e547a``): both chains removed, setup repair to the 0.5 ns
+  margin again with 5 buffers and 12 resized cells, no hold miss.
+
+  ::
+
+     ss setup worst 0.422 total 0.000, hold worst 0.247 total 0.000
+     ff setup worst 4.911 total 0.000, hold worst 0.050 total 0.000
+
+- ``route-9`` (``05e547a``): global route without overflow (21 extra
+  iterations), 3,640 diodes, then repair in rounds. At route-8 the global
+  route that ends the repair had left 67 pins over the slew or load limit at
+  its own estimate, on nets it had taken on detours, and those reached the
+  routed database. The stage now repairs again while pins are over, up to
+  three rounds. A trial of three rounds on route-8's tree database ended
+  its second round with an overflow of 10, so a later round's overflow is
+  reported and left to the detailed router, while the first route and round
+  must end without any; route-9 had none in any round.
+
+  ::
+
+     == global route, diodes in
+     ss setup worst -0.678 total -49.908, hold worst 0.311 total 0.000
+     == global route, diodes in, repaired                (round 1)
+     ss setup worst 0.043 total 0.000, hold worst 0.194 total 0.000
+     == global route, diodes in, repair round 2
+     ss setup worst 0.314 total 0.000, hold worst 0.194 total 0.000
+     == global route, diodes in, repair round 3
+     ss setup worst 0.319 total 0.000, hold worst 0.194 total 0.000
+     ff setup worst 3.782 total 0.000, hold worst 0.054 total 0.000
+     [WARNING FLW-0007] 8 pins over their slew or load limit after 3 repair rounds
+
+  The eight are four SRAM ``dout1`` pins over their 0.03 pF load limit
+  (worst 0.11 pF) and four pins at 0.77 to 0.78 ns; 4,394 diodes in all.
+  Detoured nets in the guides of the global-route database, by the measure
+  of ``routing_hotspot``:
+
+  ::
+
+     database        detoured nets   in the hotspot   guides / half perimeter (m)
+     route-8         675             248              5.58 / 2.38
+     route-9         536              94              5.41 / 2.42
+
+  The detailed route went from 32,995 violations to 0 in 14 passes in
+  22.7 minutes (route-8: 22 passes, 77 minutes), with 73 antenna nets left
+  to the ECO stage. The ECO stage's extraction of route-9:
+
+  ::
+
+     == routed, extracted
+     ss setup worst 0.523 total 0.000, hold worst 0.050 total 0.000
+     ff setup worst 4.151 total 0.000, hold worst -0.004 total -0.004
+     pins over max slew 37, over max capacitance 1
+
+  The worst slew pin reads 0.88 ns (route-8: 1.51 ns), and the load pin is
+  an SRAM ``dout1`` at 0.03 pF.
+
+Post-route repair in rounds (eco-6, eco-7)
+------------------------------------------
+
+``eco-6`` tried, on route-8's routed database and on six threads, a pass
+added after the ECO's incremental global route: each changed net whose
+guides ran longer than three times its half perimeter plus 100 um, and whose
+driver was weaker than buf_8, got a buf_8 beside its driver (16 nets, among
+them ``u_regs.active_curve[49][7]`` at 204 um of half perimeter and 2,443 um
+of guides, one of eco-5's slew misses). Its detailed route took 43 passes
+to clear its last violation, and the session stopped after its antenna
+rounds with ``STA-0341`` (incomplete command at end of file): the stage's
+script had been changed while it ran, and the timer reads a script as it
+goes. It gave no extracted figures. A leftover router violation now gets
+up to two more detailed routes with the wires of its nets destroyed
+(``ECO_ROUTE_RETRIES``); that path has not yet run in any ECO.
+
+``eco-7`` is the stage as committed at ``2d124d8`` on route-9, in rounds,
+each starting from the last one's database while items stay open:
+
+::
+
+   round   start      cells added / removed   nets rerouted   ss setup   ss hold   ff hold   slew pins   load pins   latest sink, ss
+   -       route-9    -                       -               +0.523     +0.050    -0.004    37          1           3.567 ns
+   1       route-9    343 / 0                 244             +0.525     +0.198    +0.050    21          0           3.567 ns
+   2       round 1    3 / 0                   7               +0.525     +0.225    +0.050    0           0           3.567 ns
+   3       round 2    144 / 20                305             +0.363     +0.198    +0.012    0           0           3.451 ns
+
+Figures are the stage's own extraction with the max rules at ss and the min
+rules at ff. Round 1 put 264 diodes on the 73 antenna nets and left 21
+slew pins on ``net9001`` (``fanout9013``, 21 pins, 1,326 um of wire over a
+half perimeter of 676 um), a net whose diode made it route again; round 2
+read it extracted and repaired it. The own clock check on round 1's final
+database then failed insertion delay at ss: ``clk`` 3.567 ns at
+``u_pass2.history[92]_reg/CLK`` and ``cfg_clk`` 3.565 ns, against 3.5 ns,
+with skew 0.550 and 0.303 ns (tt and ff passed). The latest sink sat behind
+two stand buffers of the tree stage's skew trim, which aims a subtree at the
+latest sink with a buffer delay of 0.3 ns and can overshoot it. Round 3
+therefore took out the stand buffer nearest the latest sink on its path, one
+at a time, aiming at 3.4 ns (the limit less the 0.09 ns that the kit
+update's capacitance adds): 20 stand buffers, the stage's limit, reached
+3.398 ns at its estimate and 3.451 ns extracted, and 13 hold buffers
+mended the hold that the earlier subtrees lost.
+
+The own clock check on the final database of round 3:
+
+::
+
+   PASS  ss clk insertion 3.451 ns at u_regs.active_curve[57][5]_reg/CLK, limit 3.500 ns, 6063 sinks
+   FAIL  ss clk skew 0.674 ns (2.777 at u_pass1.history[62]_reg/CLK to 3.451 at u_regs.active_curve[57][5]_reg/CLK), limit 0.600 ns
+   PASS  ss cfg_clk insertion 3.295 ns at u_regs.staging_curve[25][6]_reg/CLK, limit 3.500 ns, 866 sinks
+   PASS  ss cfg_clk skew 0.416 ns (2.879 at u_regs.staging_epsilon[3]_reg/CLK to 3.295 at u_regs.staging_curve[25][6]_reg/CLK), limit 0.600 ns
+   PASS  tt clk insertion 1.990 ns, skew 0.444 ns; cfg_clk 1.912 ns, 0.236 ns
+   PASS  ff clk insertion 1.373 ns, skew 0.324 ns; cfg_clk 1.314 ns, 0.157 ns
+
+The trim took stand buffers above whole subtrees (``clk_pass1_2_2_pad_75``
+at level 2, among others), and one of them brought
+``u_pass1.history[62]_reg`` from 3.017 to 2.777 ns, so skew at ss went over
+its limit by 0.074 ns while insertion came under it by 0.049 ns. The trim
+needs a guard on the subtree it moves. Three trials of a guarded trim ran on
+round 2's database (scratch sessions, not in the flow):
+
+::
+
+   trial    change                                              changes   latest sink (estimate)   result
+   trim-a   a stand buffer only where its subtree stays          1         3.565 ns                 stopped: the next one
+            within 0.5 ns of the latest sink of its clock                                          would start its subtree
+                                                                                                   at 3.052 ns, under 3.065
+   trim-b   trim-a, and a latest sink with no such buffer        16        3.563 ns                 stopped: no leaf within
+            moves to an earlier leaf of its branch within                                          150 um for a write-data
+            150 um                                                                                 register of SRAM 3
+   trim-c   trim-b, and a late leaf takes its input from         40        3.402 ns                 routed, rejected by the
+            another leaf's input net within 300 um                                                 extracted check
+
+trim-c read, extracted: latest sink 3.802 ns, hold at ss -0.202 ns and at ff
+-0.226 ns, and 7 clock pins over the slew limit (leaf inputs such as
+``clk_pass1_0_63/A`` at 0.94 ns), since several leaves came onto one upper
+net and their new wires ran long; the placement estimate of the changed
+clock nets had not shown it. The stage's check rejected it, and the flow
+keeps the unguarded trim of ``2d124d8``. A tree that meets both limits
+needs the tree stage itself to aim lower (its untrimmed latest sink on
+place-6 was 3.631 ns at global route, against 3.421 ns on place-5), and that
+reruns the chain from the tree stage.
+
+Round 1 ran in the chain; rounds 2 and 3 ran as sessions of the same
+script from the previous round's database, at the same thread count, while
+the make rule's loop was written, and their databases and reports were put
+in the build as the rule names them (``6_eco_round1.odb``,
+``6_eco_round2.odb``, ``6_eco.odb``; reports with ``_roundN``).
+
+Sign-off (full-4)
+-----------------
+
+The final database of eco-7 went through finish, stream, views, the own
+checks and ``signoff run --record`` (``signoff_closure``): SIGNOFF PASS
+with 30 checks passed, among them DRC (no npc.2 error), LVS, slack at every
+corner in both modes (setup at ss +0.395 ns, hold at ff +0.036 ns),
+electrical (no slew or load pin over), clocks (clock slew 104 ps at tt) and
+antenna. The own checks passed the floorplan and scan check, scan shift,
+the four-state reset and the clock-gate window bench on the final netlist,
+and failed the clock check at ss on the skew of ``clk`` (0.674 ns against
+0.6 ns).
+
 What is not done
 ----------------
 
-The closure run has not reached sign-off. Route-8 is routed to no violations
-and clock slew at tt now passes (sign-off ``trial8``), but the post-route
-repair of eco-5 left setup at ss at -0.108 ns and 53 pins over the slew
-limit, and its own check rejected it. Finish, stream, views, the own checks
-and ``signoff run`` have not run on the closure databases. DRC of npc.2 has
-not been seen on a closure GDS.
+The skew of ``clk`` at ss is over its 0.6 ns limit on the final database
+(own clock check), after the insertion trim of eco-7's third round, and
+insertion was over its limit before it. A tree that meets both needs the
+tree stage to aim below 3.5 ns with margin and the chain from the tree
+stage again; the guarded trims of trim-a to trim-c did not reach it. The
+ECO stage's retry of leftover router violations has not run in any ECO.

@@ -318,3 +318,83 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - detoured nets 653 (base) to 402 (density 0.35); hotspot 238 to 69; F (routability with the route's adjustments) 90 at -0.20 ns
      - routing_hotspot
+   * - place-6
+     - efecf75
+     - placement, routability-driven with the route's layer adjustments
+     - -0.202 (clk), -0.01 (cfg_clk)
+     - -0.420
+     - +0.057
+     - -
+     - -
+     - -
+     - closure
+   * - cts-7
+     - efecf75
+     - tree and repair on place-6
+     - -0.432 (40-cell rebuffer chain on u_solver.variance_4)
+     - -0.692
+     - +0.247 (ss), +0.050 (ff)
+     - -
+     - -
+     - -
+     - closure
+   * - cts-8
+     - 05e547a
+     - tree and repair, rebuffer chains taken out
+     - +0.422
+     - 0
+     - +0.247 (ss), +0.050 (ff)
+     - -
+     - -
+     - -
+     - closure
+   * - route-9
+     - 05e547a
+     - global route with three repair rounds, detailed route 14 passes (22.7 min)
+     - +0.319 (round 3 estimate), +0.523 (own extraction)
+     - 0
+     - +0.050 (ss), -0.004 (ff, own extraction)
+     - 0
+     - 0, 73 antenna nets
+     - 37 slew pins, 1 load pin at ss; hotspot detoured nets 94 (route-8: 248)
+     - closure
+   * - eco-6
+     - efecf75, with the detour pass of 2d124d8
+     - post-route repair on route-8 with detour buffers after its global route; stopped at its end (script changed while it ran)
+     - -
+     - -
+     - -
+     - 0 (incremental)
+     - 0 after 43 passes
+     - 16 detoured nets buffered
+     - closure
+   * - eco-7
+     - 2d124d8
+     - post-route repair on route-9 in three rounds, insertion trim in the third
+     - +0.363 (own extraction)
+     - 0
+     - +0.198 (ss), +0.012 (ff)
+     - 0 (incremental)
+     - 0, 0 antenna
+     - 0 slew and load pins; latest clock sink 3.451 ns at ss; 20 stand buffers out
+     - closure
+   * - trim-a to trim-c
+     - 2d124d8, with trial trims
+     - third ECO round on eco-7's round 2 with a guarded insertion trim (scratch sessions)
+     - -
+     - -
+     - trim-c: -0.202 (ss), -0.226 (ff), extracted
+     - -
+     - -
+     - trim-a and trim-b stopped at 3.565 and 3.563 ns; trim-c 3.802 ns extracted, 7 clock slew pins, rejected by the check
+     - closure
+   * - full-4
+     - 2d124d8
+     - sign-off of the closure run (eco-7's final database), recorded
+     - +0.395 (extracted)
+     - 0
+     - +0.225 (ss), +0.036 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 30 checks; own clock check fails clk skew at ss (0.674 ns)
+     - signoff_closure

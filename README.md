@@ -12,74 +12,68 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off; RTL frozen; closure in progress.** The last design
-that went through a whole sign-off run is `full-2` (commit `c70a17b`,
-recorded as `full-3` at `0e049dc`, `runs/signoff.csv`): SIGNOFF OPEN with 25
-checks passed. The closure run (`runs/closure.rst`) has routed the design
-again with the fixes of its four misses (`route-8`, no router violations).
-On that routed database a partial sign-off run (`trial8`: clocks, slack,
-electrical) passed the clock checks, with clock slew at tt 91.5 ps against
-150 ps (338 ps in `full-2`), and read setup at ss -0.016 ns, 123 pins over
-the slew limit and 5 over their load limit. The post-route repair (`eco-5`)
-left setup at ss at -0.108 ns and 53 slew pins at its own extraction and was
-rejected by its check: the nets it changed were rerouted into the same
-detours around a routing hotspot in the north-east cluster, which is to be
-fixed at placement. No closure GDS, views or full sign-off run exist yet.
-Figures below come from `full-2` unless a row's run says otherwise.
+**Status: SIGNOFF PASS (`full-4`, flow at commit `2d124d8`); RTL frozen; one
+own clock target missed.** The closure run (`runs/closure.rst`) placed,
+routed and repaired the design again: routability-driven placement
+(`place-6`), the tree stage with rebuffer chains taken out (`cts-8`), global
+route with repair rounds and a detailed route to no violations (`route-9`),
+and the post-route repair in three rounds (`eco-7`). `signoff run
+signoff/birdwing_ltm.toml --record` on its final database passed all 30
+checks, DRC and LVS among them (`runs/signoff_closure.rst`,
+`runs/signoff.csv`). The own clock check, which `make signoff` runs beside
+sign-off, fails one figure: the skew of `clk` at ss is 0.674 ns against
+0.6 ns, after the third ECO round took stand buffers out of the tree to
+bring insertion delay under 3.5 ns (3.567 ns before it). The kit-update ECO
+build and release 1.0 are not done. Figures below come from `full-4` and
+the own checks on its database unless a row says otherwise.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | bench `workload`, sign-off `bench` |
-| Latency | 3,456 to 3,504 clocks | 3,501 | bench `workload` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `full-2` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage`, `full-2` and CI |
-| Synthesized cells | about 36,000 (at most 72,000) | 39,527 (37,569 logic, 6,906 registers) | sign-off `size`, `full-2` |
-| Setup slack, func | not negative | ss -0.130 ns (3 endpoints, TNS -0.149 ns), tt +3.574 ns, ff +4.879 ns; route-8 ss -0.016 ns | sign-off `slack`, `full-2` and `trial8`, open |
-| Hold slack, func | not negative | ss +0.303 ns, tt +0.098 ns, ff +0.029 ns | sign-off `slack`, `full-2` |
-| Utilization | 46% at the floorplan | 46.0%, 49.5% final | `full-2` |
-| Die, core | | 3,283.23 x 2,188.82 um, core 3,223.22 x 2,148.80 um | `full-2` |
-| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts in the final netlist | `full-2`, `full-3` |
-| Insertion delay | at most 3.5 ns | clk 3.327 ns, cfg_clk 3.346 ns (ff 1.291, 1.328); route-8: ss 3.373, 3.381 ns, tt 1.918, 1.935 ns, ff 1.294, 1.321 ns | own clock check, `full-2` and `route-8` |
-| Clock skew | under 0.6 ns | clk 0.557 ns, cfg_clk 0.271 ns at ss; route-8 at ss 0.464, 0.316 ns | own clock check, `full-2` and `route-8` |
-| Clock slew | at most 150 ps at tt | 338 ps (`full-2`, open); 91.5 ps (`trial8` on route-8) | sign-off `clocks` |
-| Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | `route-4`, sign-off `routing`, `antenna` |
-| DRC, LVS | clean | LVS clean; DRC 79 npc.2 | sign-off `drc`, `lvs`, `full-2`, DRC open |
-| Power, IR drop | | 170.0 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | sign-off `power`, `ir`, `full-2` |
-| Gate-level bench | every run on the final netlist | passes | sign-off `gatesim`, `full-2` |
+| Latency | 3,456 to 3,504 clocks | 3,501 | bench `workload`, sign-off `full-4` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `full-4` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage`, `full-4` and CI |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 52,407 placed | sign-off `size`, `full-4` |
+| Setup slack, func | not negative | ss +0.395 ns, tt +3.365 ns, ff +4.152 ns | sign-off `slack`, `full-4` |
+| Hold slack, func | not negative | ss +0.225 ns, tt +0.089 ns, ff +0.036 ns | sign-off `slack`, `full-4` |
+| Utilization | 46% at the floorplan | 46.0%, 50.1% final | own floorplan check, sign-off `full-4` |
+| Die, core | 7.186 mm2, 2% either way | 3,283.23 x 2,188.82 um (7.186 mm2), core 3,223.22 x 2,148.80 um | sign-off `goals`, `full-4` |
+| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts in the final netlist | own scan check and scan shift, `full-4` |
+| Insertion delay | at most 3.5 ns | ss clk 3.451 ns, cfg_clk 3.295 ns; tt 1.990, 1.912 ns; ff 1.373, 1.314 ns | own clock check, `full-4` |
+| Clock skew | under 0.6 ns | ss clk 0.674 ns (missed), cfg_clk 0.416 ns; tt 0.444, 0.236 ns; ff 0.324, 0.157 ns | own clock check, `full-4`, open |
+| Clock slew | at most 150 ps at tt | 104.09 ps | sign-off `clocks`, `full-4` |
+| Data slew and load | SDC limits | no pin over | sign-off `electrical`, `full-4` |
+| Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | sign-off `routing`, `antenna`, `full-4` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs`, `full-4` |
+| Power, IR drop | | 171.0 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | sign-off `power`, `ir`, `full-4` |
+| Gate-level bench | every run on the final netlist | passes | sign-off `gatesim`, `full-4` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
-records, and `runs/full_pass.rst` holds the report lines of this pass. Flat
-timing across levels does not apply, since the block has one level. Figures
-that depend on the SRAM's timing or power rest on its typical-only model and
-are estimates.
+records, and `runs/signoff_closure.rst` holds the report lines of the
+closure sign-off. Flat timing across levels does not apply, since the block
+has one level. Figures that depend on the SRAM's timing or power rest on its
+typical-only model and are estimates.
 
 ## What is open
 
-- `signoff/pending` lists the misses as they stand: npc.2 (and2_0 is
-  barred, but no closure GDS has been through DRC), setup at ss, data slew
-  and load at ss on `route-8`. The clock slew row is out, since `trial8`
-  passes it.
-- Routing hotspot: the global router detours nets around the north-east
-  cluster of the curve registers and the output unit's curve select (guides
-  3 to 13 times the half perimeter of their pins, `route-8`). These nets
-  carry the slew and load misses, and the post-route repair reroutes the
-  nets it changes into the same detours (`eco-5`). The fix belongs in
-  placement, and the closure run has to go again from there. Placement
-  trials (`runs/routing_hotspot.rst`) cut the hotspot's detoured nets at
-  global route by 42% (routability-driven placement, no setup cost at
-  placement), 62% (the same with the route stage's layer adjustments set
-  before it, 0.05 ns) and 71% (density 0.35, 0.9 ns of setup at placement),
-  and none took them away.
-- Kit update and release (`runs/kit_update_*.rst`): the updated technology,
-  the withdrawn-cell check, the what-if and the ECO targets are in place,
-  and `make signoff` now runs the installed build and then the ECO build with
-  both sign-off configurations and the own checks on each (the clock check
-  now also at tt), and `make views` builds the ECO build's views. No ECO
-  build exists, since it starts from a signed-off installed build.
-  `doc/integration.rst` gives the routed installed build's insertion delays
-  (`route-8`), not the ECO build's.
+- Clock skew at ss: 0.674 ns on `clk` against 0.6 ns (own clock check on
+  `full-4`'s database). The tree stage's skew trim pads early subtrees
+  towards a latest sink of 3.631 ns at global route on this placement, and
+  insertion came out at 3.567 ns; the ECO's insertion trim then took 20
+  stand buffers out and left one subtree at 2.777 ns. Guarded trims
+  (`trim-a` to `trim-c`) did not reach both limits, and one was rejected by
+  the ECO's extracted check. The fix belongs in the tree stage, with the
+  chain from there. Sign-off's `clocks` check, which judges skew among the
+  port registers (0.238 ns against 0.5 ns), passes.
+- Kit update and release (`runs/kit_update_*.rst`): the ECO build from the
+  signed-off database, its views, its sign-off and release 1.0 are not
+  done. `make signoff` runs the installed build and then the ECO build with
+  both sign-off configurations and the own checks on each.
+- The ECO stage's retry of leftover router violations has not run in any
+  ECO, and its Steiner estimate of the nets it changes can miss a detour
+  that the detailed route then takes (`eco-5`).
 - Two mutants survive sign-off's mutation run. Without the reset of the
   coefficient tags in the timing unit (`coef_tag`), tags from before a core
   reset run on for up to 22 clocks and make pass 2 write columns that the
@@ -129,12 +123,18 @@ Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, then
 `make cts`, `make route`, `make eco`, `make finish`, `make gds` and `make
 views`. `make route` runs the global route with its antenna and timing
 repairs and decap (`6_1_global_route.odb`), then the detailed route in a
-session of its own. `make eco` extracts the routed database at both corners,
-repairs the antenna violations it finds, repairs against the extracted
-parasitics with every untouched cell locked and the touched nets estimated,
-buffers nets still over their limits at their drivers, reroutes only the
-nets that changed with its antenna rounds, and rejects the result (kept as
-`6_eco_rejected.odb`) where its own extracted figures come out worse. Each
+session of its own; the global route repairs in up to three rounds while
+pins stay over their slew or load limits. `make eco` runs the post-route
+repair in up to three rounds, each from the last one's database while items
+stay open: it extracts the database at both corners, repairs the antenna
+violations it finds, repairs against the extracted parasitics with every
+untouched cell locked and the touched nets estimated, buffers nets still
+over their limits at their drivers and changed nets that its global route
+detours, reroutes only the nets that changed with its antenna rounds, and
+rejects a round (kept as `6_eco_rejected.odb`) where its own extracted
+figures come out worse. Once nothing else is open, a round takes stand
+buffers out of the clock tree above the latest clock sink while that sink is
+later than 3.4 ns at ss. Each
 stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes.
 
