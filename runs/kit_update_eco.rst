@@ -187,3 +187,51 @@ What was checked apart from the trial:
   The move also fails the pass-1 macro spacing and the halo checks. Those
   halo checks took 8 minutes on a final database, since each cell looked up
   its row among all rows, and take 22 s once the rows are indexed by height.
+
+First ECO on the closure database (eco-update-1)
+------------------------------------------------
+
+``make eco-update`` on ``full-4``'s final database (flow at ``2d124d8``):
+the ECO stage with the updated kit's Liberty, extraction rules and
+technology LEF, the tree held, in up to three rounds. No withdrawn cell was
+in place (``ECO: 0 withdrawn cells replaced``), since the installed build
+bars them from synthesis on. Figures are the stage's own extraction with the
+updated max rules at ss and min rules at ff:
+
+::
+
+   round   cells added   nets rerouted   ss setup   ss hold   ff hold   slew pins   latest sink, ss
+   -       -             -               +0.148     +0.180    +0.007    61          3.535 ns
+   1       27            104             +0.148     +0.227    +0.054    31          3.535 ns
+   2       6             12              +0.148     +0.228    +0.055    19          3.535 ns
+   3       -             -               +0.148     +0.228    +0.055    20          rejected
+
+Round 1 buffered 11 changed nets that its global route detoured. Round 3
+made one more slew pin and its check rejected it, so round 2's database is
+the result. The update took 0.25 ns of setup at ss from the installed
+build's +0.395 ns (sign-off), and the insertion trim did not run, since slew
+pins were still open. Finish, stream and views of the ECO build ran. A
+partial sign-off run of the ECO build (``update-trial1``: ``signoff run
+signoff/birdwing_ltm_update.toml --only slack,electrical,clocks,frozen``)
+and its own clock check:
+
+::
+
+   PASS  frozen       5 of 5 items passed
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 19 pins over; worst u_pass2.g_macro[5].u_sram.wr_data_q[29]_reg/SCE 1.007 ns (at most 0.75)
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  ss clk insertion 3.535 ns at u_regs.active_curve[57][5]_reg/CLK, limit 3.500 ns
+   FAIL  ss clk skew 0.708 ns (2.827 at u_pass1.history[62]_reg/CLK to 3.535 at u_regs.active_curve[57][5]_reg/CLK), limit 0.600 ns
+   PASS  ss cfg_clk insertion 3.387 ns, skew 0.455 ns
+   PASS  tt clk 2.038 ns, skew 0.465 ns; cfg_clk 1.966 ns, 0.260 ns
+   PASS  ff clk 1.403 ns, skew 0.337 ns; cfg_clk 1.350 ns, 0.173 ns
+
+The 19 slew pins are scan-enable pins (``SCE``) of the write-data registers
+beside one SRAM. The ECO times the func mode, where the SDC holds
+``scan_en`` at 0, so its repair leaves that net alone in every round,
+while sign-off judges slew on it. The tree stage lifts the case analysis for
+its repair of the scan enable; the ECO stage needs the same before its
+repair_design. The own checks of the ECO build other than the clock check,
+its full sign-off run and release 1.0 have not run.

@@ -398,3 +398,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0 DRC, LVS clean
      - SIGNOFF PASS, 30 checks; own clock check fails clk skew at ss (0.674 ns)
      - signoff_closure
+   * - eco-update-1
+     - 2d124d8
+     - kit-update ECO on full-4's database, three rounds (third rejected), finish, stream, views
+     - +0.148 (own extraction)
+     - 0
+     - +0.228 (ss), +0.055 (ff)
+     - 1 (incremental, round 1)
+     - 0
+     - 19 scan-enable slew pins at ss (update-trial1); clk insertion 3.535 ns and skew 0.708 ns at ss (own clock check)
+     - kit_update_eco

@@ -24,7 +24,8 @@ checks, DRC and LVS among them (`runs/signoff_closure.rst`,
 sign-off, fails one figure: the skew of `clk` at ss is 0.674 ns against
 0.6 ns, after the third ECO round took stand buffers out of the tree to
 bring insertion delay under 3.5 ns (3.567 ns before it). The kit-update ECO
-build and release 1.0 are not done. Figures below come from `full-4` and
+build misses data slew and clock targets (`eco-update-1`), and release 1.0
+is not done. Figures below come from `full-4` and
 the own checks on its database unless a row says otherwise.
 
 ## Targets and results
@@ -67,10 +68,15 @@ typical-only model and are estimates.
   the ECO's extracted check. The fix belongs in the tree stage, with the
   chain from there. Sign-off's `clocks` check, which judges skew among the
   port registers (0.238 ns against 0.5 ns), passes.
-- Kit update and release (`runs/kit_update_*.rst`): the ECO build from the
-  signed-off database, its views, its sign-off and release 1.0 are not
-  done. `make signoff` runs the installed build and then the ECO build with
-  both sign-off configurations and the own checks on each.
+- Kit update and release (`runs/kit_update_*.rst`): the first ECO build
+  from `full-4`'s database (`eco-update-1`) kept setup at ss at +0.148 ns
+  and hold at ff at +0.055 ns, but left 19 scan-enable pins over the slew
+  limit at ss, since the ECO repairs in func mode with `scan_en` held at 0,
+  and its latest `clk` sink at 3.535 ns with 0.708 ns of skew at ss
+  (partial sign-off `update-trial1` and the own clock check). The ECO build's
+  other own checks, its full sign-off and release 1.0 are not done. `make
+  signoff` runs the installed build and then the ECO build with both
+  sign-off configurations and the own checks on each.
 - The ECO stage's retry of leftover router violations has not run in any
   ECO, and its Steiner estimate of the nets it changes can miss a detour
   that the detailed route then takes (`eco-5`).
@@ -151,4 +157,4 @@ this machine (`full-2`); the route and post-route repair of the closure run
 took about 80 minutes of detailed routing each, and each antenna round of the
 repair another 7 to 45 minutes (`route-8`, `eco-5`).
 
-CI's run of `make ci` took about 10 minutes on this machine, with two placement trials beside it (commit `e3b7d84`).
+CI's run of `make ci` took about 12 minutes on this machine, with the kit-update ECO beside it (commit `3dcf39a`).
