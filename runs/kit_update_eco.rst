@@ -232,6 +232,12 @@ The 19 slew pins are scan-enable pins (``SCE``) of the write-data registers
 beside one SRAM. The ECO times the func mode, where the SDC holds
 ``scan_en`` at 0, so its repair leaves that net alone in every round,
 while sign-off judges slew on it. The tree stage lifts the case analysis for
-its repair of the scan enable; the ECO stage needs the same before its
-repair_design. The own checks of the ECO build other than the clock check,
-its full sign-off run and release 1.0 have not run.
+its repair of the scan enable. A trial round (``se-1``, a scratch copy
+of the stage with the case analysis lifted around its repair_design, on
+eco-update-1's database, not in the flow) resized the three drivers it
+found and read no slew pin at its estimate, but 16 of the 19 stayed over (worst 1.007 to 0.86 ns)
+at its extraction (ss setup +0.148 ns and hold at ff +0.055 ns unchanged),
+so these branches need buffers rather than larger drivers, and the
+estimate of the resized nets ran short of their routed wires. The own
+checks of the ECO build other than the clock check, its full sign-off run
+and release 1.0 have not run.

@@ -408,3 +408,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0
      - 19 scan-enable slew pins at ss (update-trial1); clk insertion 3.535 ns and skew 0.708 ns at ss (own clock check)
      - kit_update_eco
+   * - se-1
+     - 2d124d8, with the case analysis lifted in a scratch copy
+     - one ECO round on eco-update-1's database with scan_en free during repair_design
+     - +0.148 (own extraction)
+     - 0
+     - +0.228 (ss), +0.055 (ff)
+     - 0 (incremental)
+     - 0
+     - 3 drivers resized; slew pins 19 -> 16 at the stage's extraction (0 at its estimate)
+     - kit_update_eco
