@@ -16,9 +16,14 @@ CTS_STAND_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # 200 um its resistance added up to 200 ps at the far sinks (full-2), so no
 # sink lies further than that from its leaf driver (trials in the clock slew
 # record). Upper levels of 6 and 0.5 pF took the latest sink at global route
-# from 3.649 to 3.484 ns against the 4 and 0.4 of cts-3.
+# from 3.649 to 3.484 ns against the 4 and 0.4 of cts-3. On place-6, 0.5 pF
+# left upper nets of 0.47 pF at global route (0.31 pF of it wire, half as
+# much again as the tree's own estimate), with 0.46 ns slews and stages of
+# 0.4 ns on the latest path; 0.35 pF took the latest sink before the trim
+# from 3.631 to 3.487 ns and after it from 3.689 to 3.513 ns (tree trials
+# in the closure record).
 CTS_LEAF_LEVEL = sky130_fd_sc_hd__clkinv_16:24:0.22:200
-CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:6:0.5
+CTS_UPPER_LEVEL = sky130_fd_sc_hd__clkinv_16:6:0.35
 CTS_WIRE_CAP = 0.0002
 CTS_PORT_CELL = sky130_fd_sc_hd__clkinv_16
 # Long tree wires get repeaters at most the spacing apart. A cluster of at
@@ -56,8 +61,13 @@ ROUTE_MAX_WIRE_LENGTH = 1000
 # Rounds of repair against the global route: the global route that ends a
 # round can detour the nets that repair changed, which left 67 pins over the
 # slew or load limit at this estimate in route-8, so a round follows while
-# pins are over.
-ROUTE_REPAIR_ROUNDS = 3
+# pins are over. On cts-9 (route-11) the rounds went the other way: setup
+# at ss read -0.022, -1.707 and -4.755 ns after rounds 1 to 3, since each
+# electrical pass put more long-wire repeaters on SRAM read-data nets that
+# the global route had detoured (u_pass1.g_macro[1] dout1[15] to its
+# register: 40 buffers of 0.23 ns within 170 um). One round is run, and the
+# ECO stage takes the pins left over at their extracted wiring.
+ROUTE_REPAIR_ROUNDS = 1
 # Antenna repair at global route, iterations and margin; after the detailed
 # route the ECO stage repairs in rounds of one iteration and a detailed route.
 ANTENNA_DIODE = sky130_fd_sc_hd__diode_2
@@ -98,6 +108,9 @@ ECO_ROUNDS = 3
 # record), and at most this many stand buffers are taken out to reach it.
 ECO_INSERTION_TARGET = 3.4
 ECO_TRIM_LIMIT = 20
+# A stand buffer is taken out only where its subtree stays within this of
+# the latest sink: the 0.6 ns skew limit less 0.1 ns.
+ECO_SKEW_TARGET = 0.5
 # The incremental global route of the changed nets runs among the routed
 # wires. It overflowed by 3,400 with the route stage's adjustments and by
 # 3,033 without them (eco-2), so the ECO holds no capacity back.

@@ -38,9 +38,25 @@ proc figures {} {
                 [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $path]]]
         }
     }
-    dict set values slew [sta::max_slew_violation_count]
-    dict set values capacitance [sta::max_capacitance_violation_count]
+    scan_enable_free {
+        dict set values slew [sta::max_slew_violation_count]
+        dict set values capacitance [sta::max_capacitance_violation_count]
+    }
     return $values
+}
+
+# The functional constraints hold the scan enable at 0, and with the case
+# set, its nets carry no transition: their slew and load are neither counted
+# nor repaired. The kit update's ECO left 19 scan-enable pins over the slew
+# limit at ss that way (eco-update-1), which sign-off's electrical check
+# reads. Counts, repair and detour buffers therefore run with the case
+# lifted, as the tree stage's repair does.
+proc scan_enable_free {script} {
+    set port [get_ports $::env(CTS_SCAN_ENABLE)]
+    unset_case_analysis $port
+    set code [catch {uplevel 1 $script} result]
+    set_case_analysis 0 $port
+    return -code $code $result
 }
 
 proc report_figures {title values} {
@@ -92,12 +108,16 @@ time_extracted before
 repair_setup
 set block [ord::get_db_block]
 set before [figures]
+lassign [latest_sink] pin before_latest
 set out [open $build/eco/before_figures.tcl w]
 puts $out [list set before $before]
+puts $out [list set before_latest $before_latest]
 close $out
 report_to $build/6_eco_before.rpt {
     report_figures "routed, extracted" $before
-    report_check_types -max_slew -max_capacitance -violators
+    scan_enable_free {
+        report_check_types -max_slew -max_capacitance -violators
+    }
 }
 
 # read_spef sets no parasitics source, and without one repair leaves every
@@ -306,13 +326,63 @@ proc remove_stand_buffer {pad} {
             $iterm disconnect
         }
     }
+    # Under ECO_KEEP_TREE the tree cells below are held, and odb refuses to
+    # disconnect a held cell's pin (ODB-0370 in the kit update's third round).
     foreach iterm $loads {
+        set load [$iterm getInst]
+        set held_load [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $in_net
+        $load setDoNotTouch $held_load
     }
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $out_net
     $in_net setDoNotTouch $in_touch
+}
+# Register and SRAM clock pins' arrivals, by instance and pin name
+proc sink_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+            [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+# The earliest register or SRAM arrival below a tree cell
+proc earliest_below {inst arrivals} {
+    set earliest ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set key [[$load getInst] getName]/[[$load getMTerm] getName]
+            if {[dict exists $arrivals $key]} {
+                set time [dict get $arrivals $key]
+            } else {
+                set time [earliest_below [$load getInst] $arrivals]
+            }
+            if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+                set earliest $time
+            }
+        }
+    }
+    return $earliest
+}
+# A stand buffer's delay, from its input to its output
+proc stand_delay {pad} {
+    set name [$pad getName]
+    set input [[[clock_input $pad] getMTerm] getName]
+    set output ""
+    foreach iterm [$pad getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output [[$iterm getMTerm] getName]
+        }
+    }
+    return [expr {[get_property [get_pins $name/$output] arrival_max_rise]
+        - [get_property [get_pins $name/$input] arrival_max_rise]}]
 }
 set open_before [expr {[dict get $before slew] + [dict get $before capacitance]}]
 foreach key [dict keys $before "* worst"] {
@@ -327,9 +397,19 @@ if {!$open_before && $arrival > $::env(ECO_INSERTION_TARGET)} {
     while {[llength $trimmed] < $::env(ECO_TRIM_LIMIT)} {
         lassign [latest_sink] pin arrival
         if {$arrival <= $::env(ECO_INSERTION_TARGET)} break
+        # Skew: without this guard, eco-7's trim took one subtree down to
+        # 2.777 ns and skew at ss rose to 0.674 ns. A stand buffer goes only
+        # where its subtree, earlier by the buffer's delay, stays within
+        # ECO_SKEW_TARGET of the latest sink.
         set pad [stand_buffer_above [sta::sta_to_db_pin $pin]]
+        if {$pad ne ""} {
+            set below [earliest_below $pad [sink_arrivals]]
+            if {$below eq "" || $below - [stand_delay $pad] < $arrival - $::env(ECO_SKEW_TARGET)} {
+                set pad ""
+            }
+        }
         if {$pad eq ""} {
-            utl::warn FLW 10 "no stand buffer above [get_full_name $pin] at [format %.3f $arrival] ns"
+            utl::warn FLW 10 "no stand buffer above [get_full_name $pin] at [format %.3f $arrival] ns can go within the skew target"
             break
         }
         set name [$pad getName]
@@ -355,7 +435,9 @@ report_to $build/6_eco_trim.rpt {
     }
 }
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+scan_enable_free {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 
 # Nets that still break the slew or load limit at their extracted wiring
 # after repair ran long detours in the detailed route (up to eleven times
@@ -378,7 +460,10 @@ proc over_limit_nets {} {
     return [dict keys $nets]
 }
 set detours 0
-foreach name [over_limit_nets] {
+scan_enable_free {
+    set over [over_limit_nets]
+}
+foreach name $over {
     set net [sta::sta_to_db_net [get_nets $name]]
     set driver ""
     foreach iterm [$net getITerms] {

@@ -39,6 +39,14 @@ lassign [latest_sink] latest_pin latest_arrival
 if {$latest_arrival > $::env(ECO_INSERTION_TARGET)} {
     incr open
 }
+# A later latest sink over the target counts as worse. The insertion trim
+# reads changed clock nets at their Steiner estimate, and a stand buffer
+# taken out hangs its subtree's input on the net above: in a trial on the
+# kit update (se-2), the trim read 3.419 ns and the extraction 3.696 ns.
+# Rerouting near the tree may move the latest sink by a few picoseconds.
+if {$latest_arrival > $::env(ECO_INSERTION_TARGET) && $latest_arrival > $before_latest + 0.02} {
+    lappend worse [format "latest clock sink %.3f to %.3f ns" $before_latest $latest_arrival]
+}
 set out [open $build/eco/open w]
 puts $out $open
 close $out
@@ -50,7 +58,9 @@ report_to $build/6_eco_after.rpt {
     puts [format "latest clock sink %.3f ns at %s, target %.3f ns" $latest_arrival \
         [get_full_name $latest_pin] $::env(ECO_INSERTION_TARGET)]
     puts "items open: $open"
-    report_check_types -max_slew -max_capacitance -violators
+    scan_enable_free {
+        report_check_types -max_slew -max_capacitance -violators
+    }
 }
 if {[llength $worse]} {
     fail "the ECO made timing worse: [join $worse {, }]"

@@ -76,10 +76,24 @@ route_globally $build/6_1_congestion.rpt -congestion_iterations $::env(ROUTE_CON
 # Timing repair keeps the electrical repair's buffers, and a second
 # electrical pass follows it: in route-4, buffers that setup repair removed
 # or cloned left 51 nets over the slew limit at this very estimate.
+#
+# Timing repair reads the global route of every net that the electrical
+# repair made, so the buffers of the first electrical pass are routed before
+# it. With both in one incremental session, route-10's first round stopped
+# in setup repair with RSZ-0074 on a repeater net of the electrical repair
+# (net270, whose guides reached one of its two pins). The route between
+# them may leave overflow, since the route that ends the round is judged.
 proc repair_route {title report} {
     global_route -start_incremental
     repair_design -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH) \
         -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
+    legalize $::build/6_1_placement.rpt
+    set allowed $::overflow_allowed
+    set ::overflow_allowed 1
+    route_globally $::build/6_1_congestion_repair.rpt -end_incremental
+    set ::overflow_allowed $allowed
+    estimate_parasitics -global_routing
+    global_route -start_incremental
     repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) \
         -skip_buffer_removal
     repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS)

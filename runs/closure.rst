@@ -420,6 +420,91 @@ the four-state reset and the clock-gate window bench on the final netlist,
 and failed the clock check at ss on the skew of ``clk`` (0.674 ns against
 0.6 ns).
 
+Tree stage again (tree-a to tree-c, cts-9)
+------------------------------------------
+
+Cause. On place-6, the tree stage's global route put the latest sink of the
+untrimmed tree at 3.631 ns (``u_pass2.g_macro[3].u_sram.wr_data_q[2]_reg``),
+with the median sink at 2.954 ns and the 99th percentile at 3.391 ns. Its
+path runs through the pass-2 gate and eleven tree stages; three upper stages
+on it took 0.39 to 0.42 ns each. ``clk_pass2_3_0_net`` carried 0.47 pF at
+global route (0.31 pF of wire over four inputs up to 514 um apart) against
+the tree's own estimate of 0.36 pF, under the 0.5 pF limit of an upper
+level, and its slew at ss was 0.46 ns. The skew trim then aims every
+subtree at that latest sink, so insertion on the whole tree follows its
+slowest upper net. On full-4's final database, with the stand buffers'
+delay taken out of each sink's arrival, the same path reads 2.938 ns: the
+stand buffers that isolate the upper nets from later levels make those nets
+lighter than the untrimmed tree that set the aim.
+
+Trials of the upper level's load limit, each the tree stage up to its trim
+on place-6 (scratch sessions of the stage's script, five threads each,
+figures at global route, ss):
+
+::
+
+   trial    upper level          levels (pass1 / pass2 / solver / free)   untrimmed latest   trimmed, earliest to latest   skew
+   cts-8    clkinv_16, 6, 0.5    4 / 5 / 5 / 5                            3.631 ns           3.395 to 3.689 ns             0.294 ns
+   tree-a   clkinv_16, 6, 0.35   6 / 6 / 5 / 6                            3.487 ns           3.247 to 3.513 ns             0.266 ns
+   tree-b   clkinv_16, 6, 0.3    6 / 7 / 6 / 7                            3.572 ns           3.332 to 3.579 ns             0.248 ns
+   tree-c   clkinv_16, 8, 0.35   6 / 6 / 5 / 6                            3.414 ns           3.174 to 3.502 ns             0.327 ns
+
+A limit of 0.35 pF splits the heavy upper nets for one more level and comes
+out 0.18 ns earlier after the trim, with the trim's skew at its lowest of
+the four but one; 0.3 pF adds a level more than it saves. tree-c is earlier
+at its latest sink by 0.01 ns but leaves 0.06 ns more skew. The stage takes
+tree-a's limit.
+
+The trials were scratch sessions of the tree stage's script at ``3dcf39a``
+on place-6, cut after the trim, with each sink's arrival written out; the
+stage itself is unchanged apart from the limit (cts-9).
+
+``route-10`` (the route stage on cts-9) stopped in its first repair round:
+setup repair ended with ``RSZ-0074`` ("Failed to build tree from global
+routes for pin 'wire282/X' and net 'net270' ... found route to 1 pins,
+expected 2"), after ``GRT-0304`` had warned that the guides of ``net270``
+did not cover ``wire281/A``. Both buffers were repeaters that the
+electrical repair had put on a long wire in the same incremental session.
+Each repair round now ends the incremental route after its first
+electrical pass, legalizes and routes those buffers, estimates again, and
+starts a new incremental session for the timing repair; the route between
+them may leave overflow, since the route that ends the round is the one
+judged.
+
+``route-11`` (that change, three repair rounds) did not stop, but its
+rounds went the other way, by the stage's own reports at global route:
+
+::
+
+   == global route, diodes in, repaired                (round 1)
+   ss setup worst -0.022 total -0.022, hold worst 0.314 total 0.000
+   == global route, diodes in, repair round 2
+   ss setup worst -1.707 total -3.148, hold worst 0.314 total 0.000
+   == global route, diodes in, repair round 3
+   ss setup worst -4.755 total -13.670, hold worst 0.314 total 0.000
+   [WARNING FLW-0007] 40 pins over their slew or load limit after 3 repair rounds
+
+The worst path at the placement estimate of its database ran from
+``u_pass1.g_macro[1].u_sram.u_macro/dout1[15]`` to
+``u_pass1.g_macro[1].u_sram.rd_data[15]_reg/D`` through 40 repeaters of
+the electrical repair (``wire8299`` to ``wire9266``, buf_2 to buf_8, about
+0.23 ns each), all within 170 um of each other, added six at a time by
+successive electrical passes: each pass cut the net's detoured global route
+into long-wire stretches, and the route that followed detoured the new
+stretches again. The SRAM read-data pins also hold a 0.03 pF load limit
+that these nets kept breaking (10 load pins in every pass). The stage now
+runs one repair round (``ROUTE_REPAIR_ROUNDS``), which ended at -0.022 ns
+in route-11, and leaves the pins still over to the ECO stage, which reads
+them extracted. The detailed route of route-11 was stopped.
+
+ECO stage, from the kit-update trials (``se-2``, in the kit-update record):
+the counts, the electrical repair and the detour buffers run with the scan
+enable's case analysis lifted; the insertion trim takes a stand buffer out
+only where its subtree stays within 0.5 ns of the latest sink
+(``ECO_SKEW_TARGET``), can reconnect the held tree cells below it, and a
+round whose latest sink ends more than 0.02 ns later and over the target is
+rejected.
+
 What is not done
 ----------------
 

@@ -241,3 +241,36 @@ so these branches need buffers rather than larger drivers, and the
 estimate of the resized nets ran short of their routed wires. The own
 checks of the ECO build other than the clock check, its full sign-off run
 and release 1.0 have not run.
+
+Scan enable and insertion trim (se-2)
+-------------------------------------
+
+The ECO stage now counts slew and load pins, runs its electrical repair and
+puts its detour buffers with the case analysis on ``scan_en`` lifted, as the
+tree stage's repair does, so that the rounds see the scan-enable nets that
+sign-off judges. ``se-2`` ran the stage as changed, with the update's kit,
+on eco-update-1's start (full-4's final database), in a scratch build at six
+threads; figures are the stage's own extraction:
+
+::
+
+   round   cells added / removed   nets rerouted   ss setup   ff hold   slew pins (scan_en free)   latest sink, ss
+   -       -                       -               +0.148     +0.007    61                         3.535 ns
+   1       25 / 0                  105             +0.148     +0.054    28                         3.535 ns
+   2       4 / 0                   8               +0.148     +0.054    0                          3.535 ns
+   3       10 / 20                 35              +0.171     -0.050    0                          rejected
+
+Rounds 1 and 2 took every slew pin, the scan-enable ones among them: round
+1 repaired 7 nets at their driver after the electrical repair and 11 nets
+that its global route detoured, and round 2 one more at its driver. With
+nothing else open, round 3's insertion trim ran against the 3.4 ns target.
+Its first session stopped with ``ODB-0370`` (a held tree cell's pin cannot
+be disconnected); with the held cells below a stand buffer released for the
+reconnection, it took 20 stand buffers out under the 0.5 ns skew guard and
+read 3.419 ns at its estimate, but 3.696 ns extracted, with hold at ff at
+-0.050 ns, and the stage's check rejected the round. A stand buffer's input
+is a fifth of the inverter's that it drives, so taking it out loads the
+upper net, and the Steiner estimate of the changed clock nets does not show
+the new wire. A round whose latest sink ends more than 0.02 ns later and
+over the target now counts as worse, so that such a round is rejected even
+where slack holds.

@@ -418,3 +418,73 @@ wires before routing. A dash means the stage does not give the figure.
      - 0
      - 3 drivers resized; slew pins 19 -> 16 at the stage's extraction (0 at its estimate)
      - kit_update_eco
+   * - tree-a
+     - 3dcf39a, upper level 0.35 pF in a scratch session
+     - tree stage to its trim on place-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest sink 3.487 ns untrimmed, 3.247 to 3.513 ns trimmed (global route)
+     - closure
+   * - tree-b
+     - 3dcf39a, upper level 0.3 pF in a scratch session
+     - tree stage to its trim on place-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest sink 3.572 ns untrimmed, 3.332 to 3.579 ns trimmed (global route)
+     - closure
+   * - tree-c
+     - 3dcf39a, upper level fanout 8 and 0.35 pF in a scratch session
+     - tree stage to its trim on place-6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - latest sink 3.414 ns untrimmed, 3.174 to 3.502 ns trimmed (global route)
+     - closure
+   * - cts-9
+     - upper level 0.35 pF (working tree after 662eac6)
+     - tree and repair on place-6
+     - +0.139
+     - 0
+     - +0.221 (ss), +0.050 (ff)
+     - -
+     - -
+     - clk 3.247 to 3.513 ns trimmed at global route
+     - closure
+   * - route-10
+     - working tree after 662eac6
+     - global route, first repair round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped: RSZ-0074 in setup repair on net270
+     - closure
+   * - route-11
+     - working tree after 662eac6, buffers routed before timing repair
+     - global route, three repair rounds
+     - -0.022, -1.707, -4.755 (rounds 1 to 3)
+     - -13.670
+     - +0.314
+     - 0
+     - -
+     - 40 pins over; repeater chains on SRAM read-data nets; detailed route stopped
+     - closure
+   * - se-2
+     - working tree after 662eac6, scan enable free in the ECO
+     - kit-update ECO on full-4's database, three rounds (third rejected)
+     - +0.148 (own extraction)
+     - 0
+     - +0.227 (ss), +0.054 (ff)
+     - 0
+     - 0
+     - slew pins 61 -> 28 -> 0; trim round 3.419 ns estimated, 3.696 ns extracted, rejected
+     - kit_update_eco

@@ -129,8 +129,8 @@ Stages: `make synth`, `make floorplan`, `make pdn`, `make place`, then
 `make cts`, `make route`, `make eco`, `make finish`, `make gds` and `make
 views`. `make route` runs the global route with its antenna and timing
 repairs and decap (`6_1_global_route.odb`), then the detailed route in a
-session of its own; the global route repairs in up to three rounds while
-pins stay over their slew or load limits. `make eco` runs the post-route
+session of its own. Each repair at global route routes the buffers of
+its electrical pass before its timing repair. `make eco` runs the post-route
 repair in up to three rounds, each from the last one's database while items
 stay open: it extracts the database at both corners, repairs the antenna
 violations it finds, repairs against the extracted parasitics with every
@@ -138,9 +138,11 @@ untouched cell locked and the touched nets estimated, buffers nets still
 over their limits at their drivers and changed nets that its global route
 detours, reroutes only the nets that changed with its antenna rounds, and
 rejects a round (kept as `6_eco_rejected.odb`) where its own extracted
-figures come out worse. Once nothing else is open, a round takes stand
-buffers out of the clock tree above the latest clock sink while that sink is
-later than 3.4 ns at ss. Each
+figures come out worse. Its counts and its electrical repair run with the
+case analysis on `scan_en` lifted. Once nothing else is open, a round takes
+stand buffers out of the clock tree above the latest clock sink while that
+sink is later than 3.4 ns at ss, where the subtree stays within 0.5 ns of
+that sink, and a round whose latest sink ends later is rejected. Each
 stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes.
 
