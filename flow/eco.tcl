@@ -38,9 +38,13 @@ proc figures {} {
                 [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $path]]]
         }
     }
+    # Pins over their slew and load limits, and the worst of each as its
+    # slack over its limit (negative when over)
     scan_enable_free {
         dict set values slew [sta::max_slew_violation_count]
         dict set values capacitance [sta::max_capacitance_violation_count]
+        dict set values "slew worst" [format %.3f [sta::max_slew_check_slack_limit]]
+        dict set values "capacitance worst" [format %.3f [sta::max_capacitance_check_slack_limit]]
     }
     return $values
 }
@@ -67,6 +71,9 @@ proc report_figures {title values} {
             [dict get $values "$scene hold worst"] [dict get $values "$scene hold total"]]
     }
     puts "pins over max slew [dict get $values slew], over max capacitance [dict get $values capacitance]"
+    if {[dict exists $values "slew worst"]} {
+        puts "worst slew and load slack over limit [dict get $values {slew worst}], [dict get $values {capacitance worst}]"
+    }
 }
 
 # The latest clock sink, register, SRAM or clock gate, and its arrival

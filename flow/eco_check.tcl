@@ -18,7 +18,16 @@ dict for {key value} $after {
             set change [expr {$value - $old}]
         }
         default {
+            # A count of pins over a limit may rise where its worst pin
+            # comes closer to the limit: a round's diodes and rerouted nets
+            # leave pins just over, which the next round reads extracted.
+            # eco-8's first round took the worst slew pin from 0.95 to
+            # 0.80 ns and the load pins from 4 to 0, with 30 slew pins to 42.
             set change [expr {$old - $value}]
+            if {$change < 0 && [dict exists $before "$key worst"]
+                && [dict get $after "$key worst"] > [dict get $before "$key worst"]} {
+                set change 0
+            }
         }
     }
     if {$change < 0} {

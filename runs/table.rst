@@ -449,7 +449,7 @@ wires before routing. A dash means the stage does not give the figure.
      - latest sink 3.414 ns untrimmed, 3.174 to 3.502 ns trimmed (global route)
      - closure
    * - cts-9
-     - upper level 0.35 pF (working tree after 662eac6)
+     - 7b0dd6e
      - tree and repair on place-6
      - +0.139
      - 0
@@ -459,7 +459,7 @@ wires before routing. A dash means the stage does not give the figure.
      - clk 3.247 to 3.513 ns trimmed at global route
      - closure
    * - route-10
-     - working tree after 662eac6
+     - 662eac6 with cts-9
      - global route, first repair round
      - -
      - -
@@ -469,7 +469,7 @@ wires before routing. A dash means the stage does not give the figure.
      - stopped: RSZ-0074 in setup repair on net270
      - closure
    * - route-11
-     - working tree after 662eac6, buffers routed before timing repair
+     - 7b0dd6e with three repair rounds
      - global route, three repair rounds
      - -0.022, -1.707, -4.755 (rounds 1 to 3)
      - -13.670
@@ -479,7 +479,7 @@ wires before routing. A dash means the stage does not give the figure.
      - 40 pins over; repeater chains on SRAM read-data nets; detailed route stopped
      - closure
    * - se-2
-     - working tree after 662eac6, scan enable free in the ECO
+     - 7b0dd6e without its rule that rejects a later latest sink
      - kit-update ECO on full-4's database, three rounds (third rejected)
      - +0.148 (own extraction)
      - 0
