@@ -455,9 +455,12 @@ proc over_limit_nets {} {
     report_check_types -max_slew -max_capacitance -violators
     set text [utl::teeStringEnd]
     set nets [dict create]
+    set ::over_limit_pins [dict create]
     foreach line [split $text "\n"] {
         if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            dict set nets $net 1
+            dict lappend ::over_limit_pins $net $name
         }
     }
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -482,13 +485,44 @@ foreach name $over {
         utl::warn FLW 6 "net $name is over its limit, and is a clock net, held, or driven by no cell"
         continue
     }
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $name \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_detour_$detours -net_name eco_detour_net_$detours
+    # With ECO_OVER_LIMIT_AT_LOADS, the buffer drives the load pins that
+    # are over and stands at their centroid, so that a net whose far loads
+    # are slow from the wire's own resistance gets a strong driver beside
+    # them. In the kit update's first ECO on full-5 (eco-update-2), a buffer
+    # beside the driver of a scan-enable branch took its 16 far pins from
+    # 0.76 to 1.03 ns. Unset, as in the installed build, the buffer stands
+    # beside the driver.
+    set loads {}
+    if {[info exists ::env(ECO_OVER_LIMIT_AT_LOADS)] && $::env(ECO_OVER_LIMIT_AT_LOADS) eq "1"} {
+        foreach pin [dict get $::over_limit_pins $name] {
+            if {[[sta::sta_to_db_pin [get_pins $pin]] isInputSignal]} {
+                lappend loads $pin
+            }
+        }
+    }
+    if {[llength $loads]} {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $loads {
+            lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found px py
+            incr sum_x $px
+            incr sum_y $py
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -load_pins [get_pins $loads] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_detour_$detours -net_name eco_detour_net_$detours
+        puts "ECO: $name buffered at its [llength $loads] load pins over the limit"
+    } else {
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_DETOUR_BUFFER) -net $name \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_detour_$detours -net_name eco_detour_net_$detours
+    }
     incr detours
 }
-puts "ECO: $detours nets buffered at their driver"
+puts "ECO: $detours nets buffered at their driver or loads"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
