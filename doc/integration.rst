@@ -78,8 +78,8 @@ that cross them.
 The logic and SRAMs draw about 171 mW on the sign-off workload at ss, of
 which 118 mW is the SRAMs' share from their typical-only model, and the static
 drop inside the block is 1.19 mV (0.07%) with the grid fed over all its
-met5 straps (sign-off ``power`` and ``ir`` of ``full-4``). Both are
-estimates, and the kit-update build has not been measured.
+met5 straps (sign-off ``power`` and ``ir`` of ``full-5``); the kit-update
+build reads 173.2 mW (118.4 mW in the SRAMs) and 1.19 mV (``update-3``). Both are estimates.
 
 Clocks
 ------
@@ -104,30 +104,27 @@ each other by the same figures.
      - ``cfg_clk`` latest
      - ``cfg_clk`` skew
    * - ss, 1.60 V, 100 C
-     - 3.451 ns
-     - 0.674 ns
-     - 3.295 ns
-     - 0.416 ns
+     - 3.374 ns
+     - 0.454 ns
+     - 3.395 ns
+     - 0.159 ns
    * - tt, 1.80 V, 25 C
-     - 1.990 ns
-     - 0.444 ns
-     - 1.912 ns
-     - 0.236 ns
+     - 1.943 ns
+     - 0.254 ns
+     - 1.959 ns
+     - 0.098 ns
    * - ff, 1.95 V, -40 C
-     - 1.373 ns
-     - 0.324 ns
-     - 1.314 ns
-     - 0.157 ns
+     - 1.316 ns
+     - 0.163 ns
+     - 1.347 ns
+     - 0.072 ns
 
 These come from the own clock check on the final database of the
-installed-kit build (``eco-7``, extracted with the kit's max, nominal and
-min rules). Skew of ``clk`` at ss is over the 0.6 ns limit by 0.074 ns
-(``closure`` record); every other figure is within 3.5 ns of insertion and
-0.6 ns of skew. The kit-update build has not been measured, and the
-capacitance what-if of the update (``whatif-1``) adds about 0.09 ns at ss,
-so its figures will differ from these. Sign-off reads the mean arrival at
-the port registers at ss as 3.090 ns (``clk``) and 2.964 ns (``cfg_clk``),
-with 0.238 and 0.222 ns of skew among them (sign-off ``full-4``).
+kit-update ECO build (``eco-update-3``, views extracted with the updated
+kit's max, nominal and min rules), the build that is handed over. Every
+figure is within 3.5 ns of insertion and 0.6 ns of skew. The installed-kit
+build read 3.279 and 3.337 ns at ss (``full-5``); the update's 12% more
+met1 to met3 capacitance adds 0.06 to 0.10 ns at ss. Sign-off reads the mean arrival at the port registers at ss as 2.968 ns (``clk``) and 3.181 ns (``cfg_clk``) on the ECO build, with 0.184 ns of port skew (sign-off ``update-3``).
 
 Port timing
 -----------
@@ -252,7 +249,6 @@ It does not cover signal integrity (crosstalk delay or noise), electromigration,
 dynamic drop, or the SRAM beyond its typical-only model, and the block has not
 been timed flat inside the top.
 
-The installed-kit build's last whole sign-off run is ``full-4``: SIGNOFF
-PASS, with the own clock check failing the skew of ``clk`` at ss (0.674 ns
-against 0.6 ns). The kit-update build has not been through sign-off yet
-(see the README).
+The installed-kit build passed sign-off in ``full-5`` and its release run,
+and the kit-update build, which is the one handed over, in ``update-3`` and
+its release run; the own checks passed on both (release record, README).

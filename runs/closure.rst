@@ -578,5 +578,8 @@ that each electrical pass grew on detoured SRAM read-data nets in route-11
 were not traced to a fix in the repair itself. The installed build's ECO ran
 at ``cdb550f``; the stage's later change for the kit update (buffers at the
 over-limit loads) is behind a variable that the installed build leaves
-unset, so a new make of the installed build runs the ECO stage again with
-the same steps.
+unset. A make of the kit update's floorplan check, which names the
+installed final database as its start, began that rerun; it was stopped in
+its first extraction, before any database was written, and the installed
+ECO database was kept as eco-8 made it, under the stamp of ``f19953e``'s
+script, without a rerun with it.

@@ -274,3 +274,105 @@ upper net, and the Steiner estimate of the changed clock nets does not show
 the new wire. A round whose latest sink ends more than 0.02 ns later and
 over the target now counts as worse, so that such a round is rejected even
 where slack holds.
+
+Kit update on the closure database (eco-update-2, eco-update-3)
+---------------------------------------------------------------
+
+``make eco-update`` on full-5's final database, flow at ``cdb550f``. The
+update's capacitance took setup at ss from +0.262 ns (the installed ECO's
+own extraction) to -0.168 ns at the update's extraction, with 14 slew pins
+(worst 0.80 ns) and the latest clock sink at 3.396 ns. ``eco-update-2``'s
+first round took setup to +0.015 ns but was rejected: its driver-side
+buffer on a scan-enable branch, ``u_pass2.g_macro[5]``'s write-data
+registers (``SCE``, 16 pins), moved the branch's far pins from 0.76 to
+1.03 ns, since their slew comes from the branch's own wire, which a buffer
+beside the driver does not shorten. A rejected first round stops the stage.
+With ``ECO_OVER_LIMIT_AT_LOADS``, which the update's make sets, a net still
+over its limit after the electrical repair gets its buffer at the centroid
+of its load pins that are over, driving only those.
+
+``eco-update-3`` is the stage at ``f19953e``, the buffers at the over-limit
+loads, from the same start. No withdrawn cell was in place (``ECO: 0
+withdrawn cells replaced``) and the tree was held; the insertion trim did
+not run, since the latest sink stayed under its 3.4 ns aim. Figures are the
+stage's own extraction with the updated rules:
+
+::
+
+   round   start       cells added / resized / removed   nets rerouted   ss setup   ss hold   ff hold   slew pins (worst)   latest sink, ss
+   -       full-5      -                                 -               -0.168     +0.309    +0.052    14 (0.80 ns)        3.396 ns
+   1       full-5      5 / 14 / 0                        48              +0.011     +0.309    +0.052    2 (0.76 ns)         3.395 ns
+   2       round 1     4 / 0 / 0                         10              +0.046     +0.309    +0.052    0                   3.395 ns
+
+Round 1 put three buffers at the over-limit loads (``net6775`` at its six
+scan-enable pins, ``net2733`` and ``net2734`` at one each) and two on nets
+that its global route detoured; round 2 put two more at their loads
+(``net2733``, ``net430``). Before and after, from sign-off's figures
+(installed build ``full-5``, ECO build ``update-3``) and the own clock
+check on each:
+
+::
+
+   figure                         full-5 (installed kit)   update-3 (kit update)
+   setup slack, ss / tt / ff      +0.294 / +3.487 / +4.222  +0.078 / +3.446 / +4.195
+   hold slack, ss / tt / ff       +0.285 / +0.101 / +0.038  +0.280 / +0.096 / +0.039
+   pins over slew or load limit   0                         0
+   clock slew at tt               123.05 ps                 121.80 ps
+   clk insertion / skew, ss       3.279 / 0.434 ns          3.374 / 0.454 ns
+   cfg_clk insertion / skew, ss   3.337 / 0.161 ns          3.395 / 0.159 ns
+   clk insertion / skew, ff       1.285 / 0.158 ns          1.316 / 0.163 ns
+
+``signoff run signoff/birdwing_ltm_update.toml -D build=build/birdwing_ltm_update
+-D kit=build/kit_update -D installed=build/birdwing_ltm -j 8 --record``
+(``update-3``) on the ECO build's final database, after ``make eco-update``
+(finish, stream and views of the ECO build) at ``f19953e``; lines of its
+summary:
+
+::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  crossings    2 of 2 items passed, 91 s
+   PASS  equiv        6 of 6 items passed, 117 s
+   PASS  parasitics   3 of 3 items passed, 147 s
+   PASS  electrical   19 of 19 items passed, 156 s
+   PASS  slack        36 of 36 items passed, 160 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  antenna      1 of 1 items passed, 187 s
+   PASS  corners      17 of 17 items passed, 193 s
+   PASS  exceptions   3 of 3 items passed, 247 s
+   PASS  constrained  19 of 19 items passed, 248 s
+   PASS  clocks       16 of 16 items passed, 248 s
+   PASS  sdc          21 of 21 items passed, 250 s
+   PASS  grid         7 of 7 items passed, 284 s
+   PASS  frozen       5 of 5 items passed, 319 s
+   PASS  placement    4 of 4 items passed, 337 s
+   PASS  routing      6 of 6 items passed, 468 s
+   PASS  macros       7 of 7 items passed, 537 s
+   PASS  gatesim      24 of 24 items passed, 587 s
+   PASS  power        4 of 4 items passed, 630 s
+   PASS  mutants      2 of 2 items passed, 696 s
+   PASS  ir           2 of 2 items passed, 729 s
+   PASS  rtl          7 of 7 items passed, 906 s
+   PASS  lvs          10 of 10 items passed, 1149 s
+   PASS  drc          3 of 3 items passed, 1943 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_pixels_per_clock=1 bench_latency_clocks=3501 bench_cycles=6.1347e+05 synth_cells=39532 die_area_um2=7.1864e+06 core_area_um2=6.9261e+06 cell_area_um2=5.608e+05 wire_length_um=2.9614e+06 power_mw=173.16 period_ns=12.86 setup_slack_ns=0.078412 hold_slack_ns=0.038749 timed_endpoints=28750 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS birdwing_ltm_update: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks of the ECO build ran beside it: the clock check and its
+fault, the floorplan check against the start and its moved-macro fault, the
+withdrawn-cell check and its fault, scan shift, the four-state reset check
+and the clock-gate window bench on the ECO netlist; all passed. Two of them
+were first begun by a make whose start database's ECO stamp had changed
+with the stage's script (see the closure record); they ran again once that
+was settled. Each own check that reads the ECO build's final netlist ran
+the ECO build's view rule again, from the same database and script; why
+make takes those views as out of date was not traced.

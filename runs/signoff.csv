@@ -14,3 +14,18 @@ birdwing_ltm,setup_slack_ns,0.294095
 birdwing_ltm,synth_cells,39532
 birdwing_ltm,timed_endpoints,28750
 birdwing_ltm,wire_length_um,2.96089e+06
+birdwing_ltm_update,bench_cycles,613472
+birdwing_ltm_update,bench_latency_clocks,3501
+birdwing_ltm_update,bench_pixels_per_clock,1
+birdwing_ltm_update,cell_area_um2,560798
+birdwing_ltm_update,core_area_um2,6.92606e+06
+birdwing_ltm_update,die_area_um2,7.1864e+06
+birdwing_ltm_update,excepted_endpoints,0
+birdwing_ltm_update,exceptions,2
+birdwing_ltm_update,hold_slack_ns,0.038749
+birdwing_ltm_update,period_ns,12.86
+birdwing_ltm_update,power_mw,173.158
+birdwing_ltm_update,setup_slack_ns,0.078412
+birdwing_ltm_update,synth_cells,39532
+birdwing_ltm_update,timed_endpoints,28750
+birdwing_ltm_update,wire_length_um,2.96142e+06

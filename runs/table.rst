@@ -488,3 +488,73 @@ wires before routing. A dash means the stage does not give the figure.
      - 0
      - slew pins 61 -> 28 -> 0; trim round 3.419 ns estimated, 3.696 ns extracted, rejected
      - kit_update_eco
+   * - route-12
+     - 7b0dd6e
+     - global route, one repair round, detailed route
+     - -0.022 (global route)
+     - -0.022
+     - +0.314
+     - 0
+     - 0 router violations
+     - 12 pins over at global route; clk 2.847 to 3.306 ns, cfg_clk 3.180 to 3.437 ns at the ECO's extraction
+     - closure
+   * - eco-8
+     - 7b0dd6e (round 1), cdb550f
+     - post-route repair, three rounds
+     - +0.262 (own extraction)
+     - 0
+     - +0.264 (ss), +0.052 (ff)
+     - 0
+     - 0
+     - slew pins 30 -> 42 -> 0 -> 0, load pins 4 -> 0; latest sink 3.439 -> 3.337 ns
+     - closure
+   * - full-5
+     - cdb550f
+     - sign-off of eco-8's final database, recorded
+     - +0.294 (extracted)
+     - 0
+     - +0.285 (ss), +0.038 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 30 checks; own checks pass (ss clk 3.279 ns, skew 0.434 ns)
+     - signoff_closure
+   * - eco-update-2
+     - cdb550f
+     - kit-update ECO on full-5's database, round 1
+     - +0.015 (own extraction)
+     - 0
+     - +0.309 (ss), +0.052 (ff)
+     - 0
+     - 0
+     - rejected: scan-enable branch 0.76 -> 1.03 ns after a buffer beside its driver; setup -0.168 -> +0.015 ns
+     - kit_update_eco
+   * - eco-update-3
+     - f19953e
+     - kit-update ECO on full-5's database, two rounds; finish, stream, views
+     - +0.046 (own extraction)
+     - 0
+     - +0.309 (ss), +0.052 (ff)
+     - 0
+     - 0
+     - slew pins 14 -> 2 -> 0; latest sink 3.395 ns
+     - kit_update_eco
+   * - update-3
+     - f19953e
+     - sign-off of eco-update-3's final database, recorded
+     - +0.078 (extracted, updated rules)
+     - 0
+     - +0.280 (ss), +0.039 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 30 checks with frozen; own checks pass (ss clk 3.374 ns, skew 0.454 ns)
+     - kit_update_eco
+   * - full-5 release
+     - cdb550f
+     - signoff run --release on full-5's database
+     - +0.294
+     - 0
+     - +0.038 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 31 checks, figures as recorded
+     - release

@@ -1,0 +1,78 @@
+Release 1.0
+===========
+
+Release 1.0 of birdwing_ltm is the kit-update ECO build, with the
+installed-kit build it was made from. Each build went through ``signoff
+run --record`` and then ``signoff run --release``, which applies the release
+bars (nothing open, and the figures compared with the record). The flow
+that built them is committed: the installed-kit build at ``cdb550f``
+(``full-5``), and the ECO build at ``f19953e`` (``update-3``), each from make
+on the stages' stamped inputs. The pending list was empty for both.
+
+Installed kit
+-------------
+
+``signoff run signoff/birdwing_ltm.toml -j 8 --release`` on full-5's
+database, after its run of record:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 22 s
+   PASS  bench        16 of 16 items passed, 100 s
+   PASS  antenna      1 of 1 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  crossings    2 of 2 items passed, 141 s
+   PASS  grid         7 of 7 items passed, 148 s
+   PASS  electrical   19 of 19 items passed, 266 s
+   PASS  parasitics   3 of 3 items passed, 267 s
+   PASS  slack        36 of 36 items passed, 274 s
+   PASS  placement    4 of 4 items passed, 302 s
+   PASS  coverage     3 of 3 items passed, 302 s
+   PASS  corners      12 of 12 items passed, 307 s
+   PASS  exceptions   3 of 3 items passed, 355 s
+   PASS  constrained  19 of 19 items passed, 355 s
+   PASS  clocks       16 of 16 items passed, 356 s
+   PASS  sdc          21 of 21 items passed, 356 s
+   PASS  macros       7 of 7 items passed, 379 s
+   PASS  routing      6 of 6 items passed, 578 s
+   PASS  power        4 of 4 items passed, 641 s
+   PASS  gatesim      24 of 24 items passed, 711 s
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  mutants      2 of 2 items passed, 825 s
+   PASS  rtl          7 of 7 items passed, 965 s
+   PASS  lvs          10 of 10 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 2057 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 9 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pixels_per_clock=1 bench_latency_clocks=3501 bench_cycles=6.1347e+05 synth_cells=39532 die_area_um2=7.1864e+06 core_area_um2=6.9261e+06 cell_area_um2=5.6057e+05 wire_length_um=2.9609e+06 power_mw=171.86 period_ns=12.86 setup_slack_ns=0.29409 hold_slack_ns=0.037754 timed_endpoints=28750 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS birdwing_ltm: 31 passed; not applicable: frozen, rebuilt, levels
+
+Kit update
+----------
+
+``signoff run signoff/birdwing_ltm_update.toml -D build=build/birdwing_ltm_update
+-D kit=build/kit_update -D installed=build/birdwing_ltm -j 8 --release`` on
+update-3's database, after its run of record:
+
+::
+
+@U_RELEASELINES@
+
+Own checks
+----------
+
+Run by make on each final database beside sign-off, all passed. Installed
+kit: floorplan and scan check and its fault, clock check and its fault,
+scan shift and its fault, four-state reset and its fault, clock-gate
+window bench on the final netlist. Kit update: clock check and its fault,
+floorplan check against the start and its moved-macro fault, withdrawn-cell
+check and its fault, scan shift, four-state reset and clock-gate window
+bench on the ECO build's netlist. Their clock figures are in the README and
+in ``doc/integration.rst``.

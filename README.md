@@ -12,74 +12,69 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: SIGNOFF PASS (`full-4`, flow at commit `2d124d8`); RTL frozen; one
-own clock target missed.** The closure run (`runs/closure.rst`) placed,
-routed and repaired the design again: routability-driven placement
-(`place-6`), the tree stage with rebuffer chains taken out (`cts-8`), global
-route with repair rounds and a detailed route to no violations (`route-9`),
-and the post-route repair in three rounds (`eco-7`). `signoff run
-signoff/birdwing_ltm.toml --record` on its final database passed all 30
-checks, DRC and LVS among them (`runs/signoff_closure.rst`,
-`runs/signoff.csv`). The own clock check, which `make signoff` runs beside
-sign-off, fails one figure: the skew of `clk` at ss is 0.674 ns against
-0.6 ns, after the third ECO round took stand buffers out of the tree to
-bring insertion delay under 3.5 ns (3.567 ns before it). The kit-update ECO
-build misses data slew and clock targets (`eco-update-1`), and release 1.0
-is not done. Figures below come from `full-4` and
-the own checks on its database unless a row says otherwise.
+**Status: release 1.0.** Both builds pass sign-off: the installed-kit build
+(`full-5`, flow at commit `cdb550f`) and the kit-update ECO build on its
+database (`update-3`, flow at commit `f19953e`), each with `signoff run
+--record` and then `signoff run --release`, and the own checks on each pass.
+The picture above is the ECO build's routed layout. The closure run
+(`runs/closure.rst`) rebuilt the tree with lighter upper levels (`cts-9`),
+routed it (`route-12`) and repaired it after routing in three rounds
+(`eco-8`); the kit update (`runs/kit_update_eco.rst`) took that database
+onto the updated kit in two ECO rounds (`eco-update-3`). The release record
+is `runs/release.rst`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput | 1 pixel per clock | 1.0 | bench `workload`, sign-off `bench` |
-| Latency | 3,456 to 3,504 clocks | 3,501 | bench `workload`, sign-off `full-4` |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off `mutants`, `full-4` |
-| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | sign-off `coverage`, `full-4` and CI |
-| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 52,407 placed | sign-off `size`, `full-4` |
-| Setup slack, func | not negative | ss +0.395 ns, tt +3.365 ns, ff +4.152 ns | sign-off `slack`, `full-4` |
-| Hold slack, func | not negative | ss +0.225 ns, tt +0.089 ns, ff +0.036 ns | sign-off `slack`, `full-4` |
-| Utilization | 46% at the floorplan | 46.0%, 50.1% final | own floorplan check, sign-off `full-4` |
-| Die, core | 7.186 mm2, 2% either way | 3,283.23 x 2,188.82 um (7.186 mm2), core 3,223.22 x 2,148.80 um | sign-off `goals`, `full-4` |
-| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts in the final netlist | own scan check and scan shift, `full-4` |
-| Insertion delay | at most 3.5 ns | ss clk 3.451 ns, cfg_clk 3.295 ns; tt 1.990, 1.912 ns; ff 1.373, 1.314 ns | own clock check, `full-4` |
-| Clock skew | under 0.6 ns | ss clk 0.674 ns (missed), cfg_clk 0.416 ns; tt 0.444, 0.236 ns; ff 0.324, 0.157 ns | own clock check, `full-4`, open |
-| Clock slew | at most 150 ps at tt | 104.09 ps | sign-off `clocks`, `full-4` |
-| Data slew and load | SDC limits | no pin over | sign-off `electrical`, `full-4` |
-| Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | sign-off `routing`, `antenna`, `full-4` |
-| DRC, LVS | clean | clean | sign-off `drc`, `lvs`, `full-4` |
-| Power, IR drop | | 171.0 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | sign-off `power`, `ir`, `full-4` |
-| Gate-level bench | every run on the final netlist | passes | sign-off `gatesim`, `full-4` |
+Installed-kit figures come from `full-5` and the own checks on its final
+database, kit-update figures from `update-3` and the own checks on the ECO
+build, unless a row says otherwise.
+
+| Target | Limit | Installed kit (`full-5`) | Kit update (`update-3`) | Check |
+|---|---|---|---|---|
+| Throughput | 1 pixel per clock | 1.0 | 1.0 | bench `workload`, sign-off `bench` |
+| Latency | 3,456 to 3,504 clocks | 3,501 | 3,501 | sign-off `bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 52,282 placed | 39,532 synthesized (the installed netlist); 52,297 placed | sign-off `size` |
+| Setup slack, func | not negative | ss +0.294 ns, tt +3.487 ns, ff +4.222 ns | ss +0.078 ns, tt +3.446 ns, ff +4.195 ns | sign-off `slack` |
+| Hold slack, func | not negative | ss +0.285 ns, tt +0.101 ns, ff +0.038 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | sign-off `slack` |
+| Utilization | 46% at the floorplan | 46.0%, 50.1% final | 50.1% final | own floorplan check, sign-off |
+| Die, core | 7.186 mm2, 2% either way | 3,283.23 x 2,188.82 um (7.186 mm2), core 3,223.22 x 2,148.80 um | the same (frozen outline) | sign-off `goals`, `frozen` |
+| Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts | every chain shifts in the ECO netlist | own scan check and scan shift |
+| Insertion delay | at most 3.5 ns | ss clk 3.279 ns, cfg_clk 3.337 ns; tt 1.889, 1.922 ns; ff 1.285, 1.325 ns | ss clk 3.374 ns, cfg_clk 3.395 ns; tt 1.943, 1.959 ns; ff 1.316, 1.347 ns | own clock check |
+| Clock skew | under 0.6 ns | ss clk 0.434 ns, cfg_clk 0.161 ns; tt 0.234, 0.096 ns; ff 0.158, 0.072 ns | ss clk 0.454 ns, cfg_clk 0.159 ns; tt 0.254, 0.098 ns; ff 0.163, 0.072 ns | own clock check |
+| Clock slew | at most 150 ps at tt | 123.05 ps | 121.80 ps | sign-off `clocks` |
+| Data slew and load | SDC limits | no pin over | no pin over | sign-off `electrical` |
+| Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | 0 router violations, 0 antenna violations | sign-off `routing`, `antenna` |
+| DRC, LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| Withdrawn cells | none in the ECO build | - | none in the netlist, DEF or final netlist | own withdrawn-cell check |
+| Frozen by the ECO | ports, pins, pin order, outline, logic | - | kept | sign-off `frozen`, own floorplan check against the start |
+| Power, IR drop | | 171.9 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | sign-off `power`, `ir` |
+| Gate-level bench | every run on the final netlist | passes | passes | sign-off `gatesim` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
-records, and `runs/signoff_closure.rst` holds the report lines of the
-closure sign-off. Flat timing across levels does not apply, since the block
-has one level. Figures that depend on the SRAM's timing or power rest on its
-typical-only model and are estimates.
+records, `runs/signoff_closure.rst` holds the report lines of the installed
+build's sign-off and `runs/kit_update_eco.rst` those of the ECO build.
+Flat timing across levels does not apply, since the block has one level.
+Figures that depend on the SRAM's timing or power rest on its typical-only
+model and are estimates.
 
 ## What is open
 
-- Clock skew at ss: 0.674 ns on `clk` against 0.6 ns (own clock check on
-  `full-4`'s database). The tree stage's skew trim pads early subtrees
-  towards a latest sink of 3.631 ns at global route on this placement, and
-  insertion came out at 3.567 ns; the ECO's insertion trim then took 20
-  stand buffers out and left one subtree at 2.777 ns. Guarded trims
-  (`trim-a` to `trim-c`) did not reach both limits, and one was rejected by
-  the ECO's extracted check. The fix belongs in the tree stage, with the
-  chain from there. Sign-off's `clocks` check, which judges skew among the
-  port registers (0.238 ns against 0.5 ns), passes.
-- Kit update and release (`runs/kit_update_*.rst`): the first ECO build
-  from `full-4`'s database (`eco-update-1`) kept setup at ss at +0.148 ns
-  and hold at ff at +0.055 ns, but left 19 scan-enable pins over the slew
-  limit at ss, since the ECO repairs in func mode with `scan_en` held at 0,
-  and its latest `clk` sink at 3.535 ns with 0.708 ns of skew at ss
-  (partial sign-off `update-trial1` and the own clock check). The ECO build's
-  other own checks, its full sign-off and release 1.0 are not done. `make
-  signoff` runs the installed build and then the ECO build with both
-  sign-off configurations and the own checks on each.
+- The installed build's ECO ran at `cdb550f`. The ECO stage's later change
+  for the kit update (a buffer at the over-limit loads, `f19953e`) is
+  behind `ECO_OVER_LIMIT_AT_LOADS`, which only the update's make sets, so
+  the installed build's ECO takes the same steps with either script. Its
+  database is eco-8's, kept under the stamp of `f19953e`'s script; a rerun
+  of the installed ECO with that script has not been made.
+- The repair at global route runs one round, since further rounds grew
+  repeater chains on detoured SRAM read-data nets (`route-11`); the chains
+  were not traced to a fix in the repair itself, and the ECO stage takes
+  the pins left over.
 - The ECO stage's retry of leftover router violations has not run in any
-  ECO, and its Steiner estimate of the nets it changes can miss a detour
-  that the detailed route then takes (`eco-5`).
+  ECO, and its Steiner estimate of the nets and clock nets it changes can
+  miss a detour or load that the extraction then shows (`eco-5`, `se-2`);
+  the stage's extracted check rejects such rounds.
 - Two mutants survive sign-off's mutation run. Without the reset of the
   coefficient tags in the timing unit (`coef_tag`), tags from before a core
   reset run on for up to 22 clocks and make pass 2 write columns that the
@@ -135,7 +130,7 @@ repair in up to three rounds, each from the last one's database while items
 stay open: it extracts the database at both corners, repairs the antenna
 violations it finds, repairs against the extracted parasitics with every
 untouched cell locked and the touched nets estimated, buffers nets still
-over their limits at their drivers and changed nets that its global route
+over their limits at their drivers (at their over-limit loads in the kit update, which sets `ECO_OVER_LIMIT_AT_LOADS`) and changed nets that its global route
 detours, reroutes only the nets that changed with its antenna rounds, and
 rejects a round (kept as `6_eco_rejected.odb`) where its own extracted
 figures come out worse. Its counts and its electrical repair run with the
