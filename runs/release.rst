@@ -7,7 +7,12 @@ run --record`` and then ``signoff run --release``, which applies the release
 bars (nothing open, and the figures compared with the record). The flow
 that built them is committed: the installed-kit build at ``cdb550f``
 (``full-5``), and the ECO build at ``f19953e`` (``update-3``), each from make
-on the stages' stamped inputs. The pending list was empty for both.
+on the stages' stamped inputs (``make gds views-installed``, ``make
+eco-update``), with rounds 2 and 3 of the installed ECO run as sessions of
+its script outside make (closure record). The own checks and the sign-off
+runs were started beside each other, not through the one ``make signoff``
+target, and no single ``make signoff`` from an empty build folder was run
+for this release. The pending list was empty for both.
 
 Installed kit
 -------------

@@ -21,7 +21,12 @@ The picture above is the ECO build's routed layout. The closure run
 routed it (`route-12`) and repaired it after routing in three rounds
 (`eco-8`); the kit update (`runs/kit_update_eco.rst`) took that database
 onto the updated kit in two ECO rounds (`eco-update-3`). The release record
-is `runs/release.rst`.
+is `runs/release.rst`. The builds came from make stage by stage (`make gds
+views-installed`, `make eco-update`), with the own checks and the sign-off
+runs started beside each other rather than through the one `make signoff`
+target, and rounds 2 and 3 of the installed build's ECO ran as sessions of
+its script outside make (closure record); a single `make signoff` from an
+empty build folder was not run for this release.
 
 ## Targets and results
 
@@ -29,7 +34,7 @@ Installed-kit figures come from `full-5` and the own checks on its final
 database, kit-update figures from `update-3` and the own checks on the ECO
 build, unless a row says otherwise.
 
-| Target | Limit | Installed kit (`full-5`) | Kit update (`update-3`) | Check |
+| Target | Limit | Installed kit (`full-5`, `cdb550f`) | Kit update (`update-3`, `f19953e`) | Check |
 |---|---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | 1.0 | bench `workload`, sign-off `bench` |
 | Latency | 3,456 to 3,504 clocks | 3,501 | 3,501 | sign-off `bench` |
@@ -154,4 +159,4 @@ this machine (`full-2`); the route and post-route repair of the closure run
 took about 80 minutes of detailed routing each, and each antenna round of the
 repair another 7 to 45 minutes (`route-8`, `eco-5`).
 
-CI's run of `make ci` took about 12 minutes on this machine, with the kit-update ECO beside it (commit `3dcf39a`).
+CI's run of `make ci` on a clean clone with an empty HOME took about 10 minutes on this machine, beside a sign-off run (commit `f19953e`).
