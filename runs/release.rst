@@ -68,7 +68,42 @@ update-3's database, after its run of record:
 
 ::
 
-@U_RELEASELINES@
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 21 s
+   PASS  bench        16 of 16 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  crossings    2 of 2 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 166 s
+   PASS  parasitics   3 of 3 items passed, 195 s
+   PASS  electrical   19 of 19 items passed, 201 s
+   PASS  slack        36 of 36 items passed, 203 s
+   PASS  corners      17 of 17 items passed, 223 s
+   PASS  antenna      1 of 1 items passed, 234 s
+   PASS  grid         7 of 7 items passed, 239 s
+   PASS  exceptions   3 of 3 items passed, 310 s
+   PASS  clocks       16 of 16 items passed, 311 s
+   PASS  constrained  19 of 19 items passed, 311 s
+   PASS  sdc          21 of 21 items passed, 312 s
+   PASS  frozen       5 of 5 items passed, 319 s
+   PASS  macros       7 of 7 items passed, 403 s
+   PASS  placement    4 of 4 items passed, 412 s
+   PASS  routing      6 of 6 items passed, 554 s
+   PASS  gatesim      24 of 24 items passed, 567 s
+   PASS  power        4 of 4 items passed, 582 s
+   PASS  mutants      2 of 2 items passed, 647 s
+   PASS  ir           2 of 2 items passed, 658 s
+   PASS  rtl          7 of 7 items passed, 827 s
+   PASS  lvs          10 of 10 items passed, 1050 s
+   PASS  drc          3 of 3 items passed, 1937 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pixels_per_clock=1 bench_latency_clocks=3501 bench_cycles=6.1347e+05 synth_cells=39532 die_area_um2=7.1864e+06 core_area_um2=6.9261e+06 cell_area_um2=5.608e+05 wire_length_um=2.9614e+06 power_mw=173.16 period_ns=12.86 setup_slack_ns=0.078412 hold_slack_ns=0.038749 timed_endpoints=28750 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS birdwing_ltm_update: 31 passed; not applicable: rebuilt, levels, faults
 
 Own checks
 ----------

@@ -558,3 +558,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0 DRC, LVS clean
      - SIGNOFF PASS, 31 checks, figures as recorded
      - release
+   * - update-3 release
+     - f19953e
+     - signoff run --release on eco-update-3's database
+     - +0.078
+     - 0
+     - +0.039 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 31 checks with frozen, figures as recorded
+     - release

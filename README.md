@@ -12,7 +12,7 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 1.0.** Both builds pass sign-off: the installed-kit build
+**Status: release 1.0 (`full-5 release`, `update-3 release`: SIGNOFF PASS, 31 checks each).** Both builds pass sign-off: the installed-kit build
 (`full-5`, flow at commit `cdb550f`) and the kit-update ECO build on its
 database (`update-3`, flow at commit `f19953e`), each with `signoff run
 --record` and then `signoff run --release`, and the own checks on each pass.
