@@ -18,13 +18,14 @@ BACKEND_STAMP := $(STAMP) --settings flow/backend_settings.mk
 VIEWS_BUILD := $(FLOW_BUILD)/views
 VIEW_NAMES := $(VIEW_NAME_SS) $(VIEW_NAME_FF)
 VIEW_FILES := $(foreach name,$(VIEW_NAMES),$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).lib \
-	$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).spef) \
+	$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).spef $(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).func.sdc \
+	$(VIEWS_BUILD)/$(SYNTH_TOP)_$(name).shift.sdc) \
 	$(VIEWS_BUILD)/$(SYNTH_TOP).lef $(VIEWS_BUILD)/$(SYNTH_TOP).v \
-	$(VIEWS_BUILD)/$(SYNTH_TOP).func.sdc $(VIEWS_BUILD)/$(SYNTH_TOP).shift.sdc \
 	$(VIEWS_BUILD)/$(SYNTH_TOP).pin_order.cfg
 export CLOCK_DB ?= $(FLOW_BUILD)/6_final.odb
 
-.PHONY: cts route eco finish gds views views-installed backend check-clocks check-clocks-fault
+.PHONY: cts route eco finish gds views views-installed backend check-clocks check-clocks-fault \
+	check-views check-views-fault
 
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
@@ -68,6 +69,8 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 # followed by another from its database, up to ECO_ROUNDS; a later round
 # that the check rejects leaves the round before it as the result. Each
 # round's reports are kept with the round's number.
+# The power build puts its own stage here (flow/power.mk).
+ifneq ($(ECO_STAGE),power)
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
 		flow/eco_check.tcl flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
@@ -93,6 +96,8 @@ $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
 		mv $@ $$b/6_eco_round$$round.odb; start=6_eco_round$$round; \
 	done
 
+endif
+
 # Fill, final database and DEF
 $(FLOW_BUILD)/6_final.stamp: $(FLOW_BUILD)/6_eco.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Finish -- flow/finish.tcl flow/common.tcl \
@@ -114,15 +119,60 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.stamp
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) \
 		|| { rm -f $@; exit 1; }
 
-# Hand-off views, one corner a session
+# Hand-off views: at each corner a session for the parasitics and timing
+# model, then one for each mode's timing and constraints
 $(VIEWS_BUILD)/views.stamp: $(FLOW_BUILD)/6_final.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Finish Extraction Views -- flow/views.tcl \
 		flow/common.tcl $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_BUILD)/6_final.odb
 
 $(VIEW_FILES) &: $(VIEWS_BUILD)/views.stamp
-	VIEW_CORNER=ss $(OPENROAD) -log $(VIEWS_BUILD)/views_ss.log flow/views.tcl \
-		&& VIEW_CORNER=ff $(OPENROAD) -log $(VIEWS_BUILD)/views_ff.log flow/views.tcl \
-		|| { rm -f $(VIEW_FILES); exit 1; }
+	@for corner in ss ff; do \
+		VIEW_CORNER=$$corner $(OPENROAD) -log $(VIEWS_BUILD)/views_$$corner.log flow/views.tcl \
+			|| { rm -f $(VIEW_FILES); exit 1; }; \
+		for mode in func shift; do \
+			VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) -log $(VIEWS_BUILD)/views_$${corner}_$$mode.log \
+				flow/views.tcl || { rm -f $(VIEW_FILES); exit 1; }; \
+		done; \
+	done
+
+# The views' constraints in plain OpenSTA, which must give the flow's own
+# slack at each corner and mode. Every session runs, and the target fails
+# after them if any did.
+STA := sta -no_init -no_splash -exit
+check-views: $(VIEW_FILES)
+	@failed=""; \
+	for corner in ss ff; do \
+		for mode in func shift; do \
+			log=$(FLOW_BUILD)/check_views_$${corner}_$$mode.log; \
+			VIEW_CORNER=$$corner VIEW_MODE=$$mode $(STA) scripts/check_views.tcl > $$log 2>&1; \
+			status=$$?; \
+			grep -E "^(PASS|FAIL)  " $$log; \
+			if [ $$status -ne 0 ] || ! grep -q "^check_views: $$corner $$mode passed" $$log; then \
+				grep -v -E "^(PASS|FAIL)  " $$log | tail -n 5; failed="$$failed $$corner/$$mode"; \
+			fi; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_views failed at:$$failed"; exit 1; fi
+
+# The check must fail on the m_axis output budget taken 1 ns over the view's
+# own, and on the source constraints, which call the sign-off helper.
+VIEW_FAULT_SDC := $(FLOW_BUILD)/fault/$(SYNTH_TOP)_$(VIEW_NAME_SS).func.sdc
+check-views-fault: $(VIEW_FILES)
+	mkdir -p $(FLOW_BUILD)/fault
+	awk '$$1 == "set_output_delay" && / -max / && /get_ports \{m_axis_/ { $$2 = sprintf("%.4f", $$2 + 1) } \
+		{ print }' $(VIEWS_BUILD)/$(SYNTH_TOP)_$(VIEW_NAME_SS).func.sdc > $(VIEW_FAULT_SDC)
+	if VIEW_CORNER=ss VIEW_MODE=func VIEW_SDC=$(VIEW_FAULT_SDC) $(STA) scripts/check_views.tcl \
+		> $(FLOW_BUILD)/fault/check_views.log 2>&1; then \
+		echo "check_views passed an m_axis budget 1 ns over the view's"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_BUILD)/fault/check_views.log
+	grep -q "^FAIL  ss func port m_axis_tvalid setup" $(FLOW_BUILD)/fault/check_views.log
+	if VIEW_CORNER=ss VIEW_MODE=func VIEW_SDC=$(SDC_FUNC) $(STA) scripts/check_views.tcl \
+		> $(FLOW_BUILD)/fault/check_views_source.log 2>&1; then \
+		echo "check_views passed constraints that source the sign-off helper"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_BUILD)/fault/check_views_source.log
+	grep -q "^FAIL  ss func .* is not plain SDC" $(FLOW_BUILD)/fault/check_views_source.log
 
 # Clock check on the extracted views. Both corners run, and the target
 # fails after them if either did.
