@@ -135,3 +135,5 @@ clean-flow:
 include scripts/checks.mk
 include flow/backend.mk
 include flow/update.mk
+include flow/power.mk
+include flow/ir.mk

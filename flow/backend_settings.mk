@@ -142,3 +142,28 @@ CLOCK_FAULT_SKEW = 0.02
 CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 CLOCK_LIB_TYPICAL = $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 CLOCK_RULES_NOM = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+
+# Power recovery
+# Leaves and stand buffers of the tree take the smallest cell that keeps the
+# typical clock slew under 120 ps (limit 150 ps) and, for stand buffers, the
+# delay of the clkbuf_16 within 20 ps at every corner.
+POWER_LEAF_CELLS = sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+POWER_UPPER_CELLS = sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+POWER_STAND_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+POWER_CLOCK_SLEW = 0.12
+POWER_STAND_TOLERANCE = 0.02
+POWER_INSERTION_TARGET = 3.45
+POWER_SKEW_TARGET = 0.55
+POWER_SETUP_MARGIN = 0.05
+POWER_HOLD_MARGIN = 0.05
+POWER_GUARD_ROUNDS = 6
+POWER_PORT_MARGIN = 0.03
+# Data buffers of drive 8 and up with 1 ns of setup slack at ss drop to the
+# smallest size of their family whose loads see at most 0.5 ns of slew at ss
+# (limit 0.75 ns). In a trial on update-3, the 3,000 buffers of drive 2 to 6
+# that could step down saved 0.4 mW between them.
+POWER_DATA_FAMILIES = sky130_fd_sc_hd__buf_4,sky130_fd_sc_hd__buf_6,sky130_fd_sc_hd__buf_8,sky130_fd_sc_hd__buf_12,sky130_fd_sc_hd__buf_16 \
+	sky130_fd_sc_hd__clkbuf_4,sky130_fd_sc_hd__clkbuf_8,sky130_fd_sc_hd__clkbuf_16
+POWER_DATA_FROM = 8
+POWER_DATA_SLACK = 1.0
+POWER_DATA_SLEW = 0.5

@@ -81,18 +81,21 @@ UPDATE_FILES := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,\
 UPDATE_WITHDRAWN = $(shell $(PYTHON) -c 'import sys; sys.path.insert(0, "flow"); \
 	from update_kit import CELL_PREFIX, WITHDRAWN; print(" ".join(CELL_PREFIX + p for p in WITHDRAWN))')
 
-# The CLOCK_DB of this make is in the environment, so it is given again.
-UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BUILD=$(UPDATE_BUILD) \
-	LIB_SLOW=$(KIT_UPDATE)/lib/$(notdir $(LIB_SLOW)) LIB_FAST=$(KIT_UPDATE)/lib/$(notdir $(LIB_FAST)) \
+# The updated technology, for every build on the kit update
+KIT_UPDATE_ARGS = LIB_SLOW=$(KIT_UPDATE)/lib/$(notdir $(LIB_SLOW)) LIB_FAST=$(KIT_UPDATE)/lib/$(notdir $(LIB_FAST)) \
 	RCX_RULES_MAX=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MAX)) \
 	RCX_RULES_MIN=$(KIT_UPDATE)/rules/$(notdir $(RCX_RULES_MIN)) \
 	TECH_LEF=$(KIT_UPDATE)/techlef/$(notdir $(TECH_LEF)) LAYER_RC_TCL=$(KIT_UPDATE)/layer_rc.tcl \
-	ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 ECO_OVER_LIMIT_AT_LOADS=1 \
-	CLOCK_DB=$(UPDATE_BUILD)/6_final.odb \
 	CLOCK_LIB_TYPICAL=$(KIT_UPDATE)/lib/$(notdir $(CLOCK_LIB_TYPICAL)) \
 	CLOCK_RULES_NOM=$(KIT_UPDATE)/rules/$(notdir $(CLOCK_RULES_NOM))
 
-.PHONY: eco-update signoff-update check-clocks-update check-clocks-fault-update \
+# The CLOCK_DB of this make is in the environment, so it is given again.
+UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BUILD=$(UPDATE_BUILD) \
+	$(KIT_UPDATE_ARGS) ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 ECO_OVER_LIMIT_AT_LOADS=1 \
+	CLOCK_DB=$(UPDATE_BUILD)/6_final.odb
+
+.PHONY: eco-update signoff-update signoff-update-run check-clocks-update check-clocks-fault-update \
+	check-views-update check-views-fault-update \
 	check-floorplan-update check-floorplan-start-fault-update check-withdrawn-update \
 	check-withdrawn-fault-update scan-shift-update xcheck-final-update gate-window-final-update
 
@@ -120,7 +123,7 @@ $(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb &: $(UPDATE_BUILD)/start.s
 eco-update: $(UPDATE_BUILD)/1_synth.v $(UPDATE_BUILD)/6_route.odb
 	$(MAKE) $(UPDATE_ARGS) gds views
 
-# The hand-off views are the ECO build's.
+# The kit-update build's views come with the installed build's.
 views: eco-update
 
 # Own checks on the ECO build
@@ -129,6 +132,12 @@ check-clocks-update:
 
 check-clocks-fault-update:
 	$(MAKE) $(UPDATE_ARGS) check-clocks-fault
+
+check-views-update:
+	$(MAKE) $(UPDATE_ARGS) check-views
+
+check-views-fault-update:
+	$(MAKE) $(UPDATE_ARGS) check-views-fault
 
 check-floorplan-update:
 	$(MAKE) check-floorplan CHECK_DB=$(UPDATE_BUILD)/6_final.odb CHECK_START=$(UPDATE_INSTALLED)/6_final.odb
@@ -150,11 +159,12 @@ scan-shift-update xcheck-final-update gate-window-final-update:
 
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
-UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-floorplan-update \
-	check-floorplan-start-fault-update check-withdrawn-update check-withdrawn-fault-update \
-	scan-shift-update xcheck-final-update gate-window-final-update
+UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-views-update \
+	check-views-fault-update check-floorplan-update check-floorplan-start-fault-update \
+	check-withdrawn-update check-withdrawn-fault-update scan-shift-update xcheck-final-update \
+	gate-window-final-update
 
-signoff-update: eco-update
+signoff-update-run:
 	@failed=""; \
 	for check in $(UPDATE_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
@@ -162,5 +172,8 @@ signoff-update: eco-update
 	signoff run $(UPDATE_SIGNOFF_CONFIG) -D build=$(UPDATE_BUILD) -D kit=$(KIT_UPDATE) -D installed=$(UPDATE_INSTALLED) \
 		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF-UPDATE TARGET FAILED:$$failed"; exit 1; fi
+
+signoff-update: eco-update
+	$(MAKE) signoff-update-run
 
 endif

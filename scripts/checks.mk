@@ -49,7 +49,7 @@ ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci c
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
-.PHONY: signoff signoff-installed scan-shift scan-shift-fault xcheck-final gate-window-final
+.PHONY: signoff signoff-installed signoff-installed-run scan-shift scan-shift-fault xcheck-final gate-window-final
 scan-shift: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
 		$(FLOW_BUILD)/4_1_scan_chains.rpt
@@ -73,10 +73,10 @@ xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
-OWN_CHECKS := check-clocks check-clocks-fault scan-shift scan-shift-fault xcheck-final xcheck-fault \
-	gate-window-final
+OWN_CHECKS := check-clocks check-clocks-fault check-views check-views-fault scan-shift scan-shift-fault \
+	xcheck-final xcheck-fault gate-window-final
 
-signoff-installed: gds views-installed
+signoff-installed-run:
 	@failed=""; \
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 		|| failed="$$failed check-floorplan"; \
@@ -84,13 +84,40 @@ signoff-installed: gds views-installed
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "SIGNOFF-INSTALLED TARGET FAILED:$$failed"; exit 1; fi
 
-# The installed-kit design, then the kit-update ECO on its final database,
-# each with its sign-off configuration and own checks. Both run, and the
-# target fails if either failed.
+signoff-installed: gds views-installed
+	$(MAKE) signoff-installed-run
+
+# The installed design, the kit-update ECO on its final database and the
+# power recovery on that one, each with its sign-off configuration and own
+# checks. The builds run one after another, and each build's checks and
+# sign-off run in the background from the moment its database exists, with
+# their output in build/logs. Everything runs, and the target fails if any
+# part failed.
+SIGNOFF_LOGS := build/logs
 signoff:
-	@failed=""; \
-	$(MAKE) signoff-installed || failed="$$failed signoff-installed"; \
-	$(MAKE) signoff-update || failed="$$failed signoff-update"; \
-	if [ -n "$$failed" ]; then echo "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/failed; \
+	beside() { $(MAKE) $$1 > $(SIGNOFF_LOGS)/$$1.log 2>&1 || echo $$1 >> $(SIGNOFF_LOGS)/failed; }; \
+	if $(MAKE) gds views-installed; then \
+		beside signoff-installed-run & \
+		if $(MAKE) eco-update; then \
+			beside signoff-update-run & \
+			if $(MAKE) eco-power; then \
+				beside signoff-power-run & \
+			else \
+				echo eco-power >> $(SIGNOFF_LOGS)/failed; \
+			fi; \
+		else \
+			echo eco-update >> $(SIGNOFF_LOGS)/failed; \
+		fi; \
+	else \
+		echo "gds views-installed" >> $(SIGNOFF_LOGS)/failed; \
+	fi; \
+	wait; \
+	for log in $(SIGNOFF_LOGS)/signoff-*-run.log; do \
+		[ -e $$log ] && grep -H -E "^SIGNOFF |TARGET FAILED" $$log; \
+	done; \
+	if [ -e $(SIGNOFF_LOGS)/failed ]; then \
+		echo "SIGNOFF TARGET FAILED: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; exit 1; \
+	fi
