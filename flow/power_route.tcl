@@ -1,13 +1,22 @@
-# Resized cells keep their origins, and only the nets on them are routed again
+# Resized cells and the nets they drive, routed again in their old guides
 read_db $build/$::env(POWER_START).odb
 set block [ord::get_db_block]
 source $build/power/changes.tcl
 
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
+# Each resized cell keeps its row and stays inside its old outline, moved by
+# whole sites so that its input pin sits where the old one did, and the wires
+# of its input net stay. Only the nets it drives are routed again. Routing a
+# cell's input net again reroutes the level above it and every sibling on
+# that net (power-3: a stand buffer 0.25 ns slower than the sizing had it).
+proc input_center {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            return [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+    fail "[$inst getName] has no input"
 }
-global_route -start_incremental
 
 set nets [dict create]
 set resized 0
@@ -16,13 +25,20 @@ foreach {name start master} $changes {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start} {
         fail "$name is not a $start in the start database"
     }
+    set before [input_center $inst]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
     if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
         fail "$name could not take $master"
     }
+    set site [[[$inst getMaster] getSite] getWidth]
+    set shift [expr {round(double($before - [input_center $inst]) / $site) * $site}]
+    set shift [expr {max(0, min($shift, $width - [[$inst getMaster] getWidth]))}]
+    $inst setLocation [expr {$x + $shift}] $y
     incr resized
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
             dict set nets [$net getName] $net
         }
     }
@@ -46,6 +62,16 @@ proc overflow {log} {
     }
     return $total
 }
+# The nets keep the guides of their first route. An incremental global
+# route among the routed wires ended with 597 of overflow in power-2 and
+# sent the changed nets round it (a leaf net from 0.060 to 0.194 pF, a
+# buf_12's load from 0.21 to 0.50 pF at ss), so it starts only after the
+# change, with nothing to route, for the antenna repair to use.
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 utl::teeStringBegin
 global_route -end_incremental -verbose -allow_congestion
 set congestion [overflow [utl::teeStringEnd]]

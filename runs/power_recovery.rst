@@ -1,0 +1,142 @@
+Power recovery on the kit-update layout
+=======================================
+
+Release 1.0's kit-update build (``update-3``) draws 173.16 mW on the
+sign-off workload at ss. The power limits of the block ask for at most
+168.0 mW, so we recovered power on that routed database by ECO, with
+function, ports, pins, outline and macros untouched. The stage resizes
+clock tree cells and data buffers in place and routes again only the nets
+on the cells it changed.
+
+Where the power goes
+--------------------
+
+Sign-off's instance power of ``update-3`` (``power/instances.tsv``, ss, the
+workload), grouped by ``scripts/power_groups.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Power
+   * - Tree leaves (clkinv_16)
+     - 588
+     - 7.41 mW
+   * - Tree upper levels (clkinv_16, port and trunk repeaters)
+     - 228
+     - 8.74 mW
+   * - Stand buffers (clkbuf_16)
+     - 289
+     - 4.68 mW
+   * - Flip-flops and clock gates
+     - 6,909
+     - 18.69 mW
+   * - Data buffers
+     - 8,844
+     - 7.90 mW
+   * - Other logic
+     - 30,736
+     - 7.36 mW
+   * - SRAM, Liberty part
+     - 10
+     - 38.37 mW
+   * - SRAM, stated 8 mW a macro
+     - 10
+     - 80.00 mW
+
+Every tree cell was a 16x drive, since the tree settings name one cell for
+each level. The leaves drive a median of 14 registers through 0.05 pF
+(0.022 pF of pins and 0.028 pF of wire at ss) with a typical slew of 53 ps,
+well under the 150 ps limit, and their 0.040 pF inputs make up most of the
+load of the level above. The stand buffers each drive one leaf and exist
+only for their delay, about 0.32 ns at ss. The 1,325 buf_16 repeaters took
+3.43 mW. Most of a leaf's power is the switching of its register net, which
+no sizing changes; what can be saved is the cells' own internal power and
+the input capacitance that each level puts on the one above.
+
+The stage
+---------
+
+``make eco-power`` copies ``update-3``'s final database into
+``build/birdwing_ltm_power`` as its routed start and runs ``flow/power.tcl``
+in the place of the ECO stage, with the updated kit, then fill, stream and
+views as in the other builds. The stage has four sessions:
+
+#. Extraction of the start at ss, tt and ff (max, nominal and min rules of
+   the updated kit).
+#. Sizing, in one session with all three corners and the extracted
+   parasitics. The leaves take the smallest of clkinv_2, clkinv_4 and
+   clkinv_8 whose registers see at most 120 ps of slew at tt; then the
+   upper cells that drive only leaves and stand buffers take clkinv_4 or
+   clkinv_8 on the same rule. Each stand buffer takes the clkbuf_2, clkbuf_4
+   or clkbuf_8 whose delay at every corner comes within 20 ps of its
+   clkbuf_16's, or stays. Data buffers of drive 8 and up with at least 1 ns
+   of setup slack take the smallest size of their family (down to buf_4)
+   whose loads see at most 0.5 ns of slew at ss. After the tree and again
+   after the buffers, a guard restores every changed cell on a path, a
+   latest sink or a skew that falls below its floor: worst slack no lower
+   than the smaller of its start value and 50 ps, the latest sink at ss at
+   most 3.45 ns, skew at most 0.55 ns. The cells counted for a path are its
+   own cells, the tree above its registers (through the clock gates) and
+   the cells beside each tree cell on the way, whose input loads set the
+   arrival there.
+#. Route. The resized cells keep their origins; the nets on them lose their
+   wires and are routed again in an incremental global route and a
+   detailed route, followed by antenna rounds of one repair iteration and
+   a route.
+#. Check. The result is extracted again and must hold the same floors.
+
+Port budgets count from the register nearest the mean clock arrival, and
+sign-off picks that register again on the result. In the sizing session the
+reference stays the start's, so port paths keep 30 ps over their floor
+(or their start slack, where that was lower) and the tree above the
+reference registers counts for them.
+
+Runs
+----
+
+``power-1`` (commit ``3fb1693``) sized as below and its first detailed
+route ended with no violation, but 122 nets of the rerouted ones broke the
+antenna ratio. Its antenna round then stopped in the router::
+
+   [ERROR DRT-0352] Input route guides are congested.
+
+The incremental global route had ended with 597 of overflow, and its
+congested marks stay on the guides, as in the ECO stage (``eco-2``). The
+route session now takes the marks off before each antenna round, and takes
+out fill and puts decap back around the diode repair, as the ECO stage
+does (``power-2``).
+
+``power-2`` got through its antenna rounds (122, then 11, then no nets over
+the ratio) with no router violation, but its check failed on seven floors::
+
+   ss setup -0.070 hold 0.239, clock latest 3.877 earliest 2.919 skew 0.958
+   ff setup 4.187 hold 0.021, clock latest 1.511 earliest 1.126 skew 0.386
+   pins over max slew 139, over max capacitance 0
+
+The rerouted nets had grown. The incremental global route counts the routed
+wires of every other net against its capacity, ended with 597 of overflow
+and sent the changed nets round it: the register net of one leaf went from
+0.060 to 0.194 pF at ss, and the load of a repeater from 0.21 to 0.50 pF.
+The guides of the changed nets ran 8.7% longer in all (1,873 mm to
+2,036 mm), and the options ``-infinite_cap`` and ``-congestion_iterations
+1`` gave the same guides in a trial. ``power-3`` keeps the guides of the
+first route for the changed nets and starts the global route only after the
+change, with nothing to route, for the antenna repair to use.
+
+``power-3`` routed the changed nets in their old guides, and its wire came
+to 2,974 mm against 2,961 mm in ``update-3`` (``power-2``: 3,032 mm). Its
+check still failed on five floors::
+
+   ss setup -0.004 hold 0.215, clock latest 3.498 earliest 2.879 skew 0.619
+   tt setup 3.454 hold 0.034, clock latest 2.021 earliest 1.632 skew 0.389
+   ff setup 4.197 hold -0.012, clock latest 1.357 earliest 1.114 skew 0.244
+
+The latest sink (``u_pass2.g_plain.old_b[5]_reg``) sat 0.15 ns later than
+the sizing session had it, behind a stand buffer whose input net was routed
+again: the sizing read 0.417 ns from the leaf above it to the stand buffer's
+output (``clk_pass2_0_95_pad_83``, clkbuf_4), the extraction 0.664 ns. A
+cell's input net is a net of the level above, so every resized leaf or
+stand buffer had its parent's whole net routed again, and with it the
+wiring of all its siblings, which the sizing had timed on the old wires.
