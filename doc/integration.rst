@@ -10,8 +10,10 @@ interface document, and the arithmetic in the plan.
 
 The views handed over are those of the kit-update build, the design taken
 onto the late kit update (met1 to met3 capacitance 12% higher, the delay
-cells, clkbuf_1, clkinv_1 and fa_1 withdrawn) by ECO. Every figure below
-names the run and the build it comes from.
+cells, clkbuf_1, clkinv_1 and fa_1 withdrawn) by ECO. A second ECO that
+resizes clock tree cells and data buffers of that layout in place to save
+power is under way for the next release and has no build yet. Every figure
+below names the run and the build it comes from.
 
 Instantiation
 -------------
@@ -56,30 +58,75 @@ The views are built by ``make views`` under ``build/birdwing_ltm_update/``
      - ``views/birdwing_ltm.v``
    * - Parasitics at both corners
      - ``views/birdwing_ltm_ss_100C_1v60.spef``, ``views/birdwing_ltm_ff_n40C_1v95.spef``
-   * - Constraints, functional and shift mode
-     - ``views/birdwing_ltm.func.sdc``, ``views/birdwing_ltm.shift.sdc``
+   * - Constraints, functional and shift mode, at each corner
+     - ``views/birdwing_ltm_ss_100C_1v60.func.sdc``, ``views/birdwing_ltm_ss_100C_1v60.shift.sdc``,
+       ``views/birdwing_ltm_ff_n40C_1v95.func.sdc``, ``views/birdwing_ltm_ff_n40C_1v95.shift.sdc``
    * - Pin order
      - ``views/birdwing_ltm.pin_order.cfg``
 
 Each Liberty view is written in a session with only its own corner loaded,
 so the fast view carries the fast clock-to-output delays.
 
+The constraint files are plain SDC, written by the flow from
+``constraints/func.sdc`` and ``constraints/shift.sdc`` with OpenSTA's
+``write_sdc``, one corner and mode a session. They are meant for the block's
+netlist and SPEF. The port budgets of the design count from the mean clock
+arrival at the block's registers, and in these files each budget is an
+input or output delay with ``-reference_pin`` on the register whose arrival
+is nearest that mean at the corner; its name is in the file's header. The
+own view check (``make check-views``) reads each file in a plain OpenSTA
+session with the view netlist and SPEF and gets the flow's own worst and
+total slack and the worst slack at every data port, within 1 ps. The SRAM
+derates name the SRAM's Liberty library
+(``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so a top that reads
+the SRAM under another library name must rename them.
+
 Power
 -----
 
 The supply pins ``VPWR`` and ``VGND`` are the block's horizontal met5
-straps, 1.6 um wide at a 27.2 um pitch, across the full width of the die.
-The top's grid joins them on met5, for example with a macro grid that only
-connects to the block's pins. Met5 carries no signal inside the block. Below
-it the block has its own met4 straps (1.6 um at 27.14 um) and met1 rails,
-and the SRAMs take their supplies (``vccd1``, ``vssd1``) from the met5 straps
-that cross them.
+straps, 79 of each, 1.6 um wide at a 27.2 um pitch with the two nets 13.6 um
+apart. They run from x = 29.9 um to 3,253.12 um, so they end 30 um inside
+the die's west and east edges. Met5 carries no signal inside the block.
+Below it the block has its own met4 straps (1.6 um at 27.14 um) and met1
+rails, and the SRAMs take their supplies (``vccd1``, ``vssd1``) from the
+met5 straps that cross them.
 
-The logic and SRAMs draw about 171 mW on the sign-off workload at ss, of
-which 118 mW is the SRAMs' share from their typical-only model, and the static
-drop inside the block is 1.19 mV (0.07%) with the grid fed over all its
-met5 straps (sign-off ``power`` and ``ir`` of ``full-5``); the kit-update
-build reads 173.2 mW (118.4 mW in the SRAMs) and 1.19 mV (``update-3``). Both are estimates.
+Sign-off's static drop feeds every strap along its whole length, as if the
+top held each strap at the supply everywhere. That is the figure in the
+table below, and it holds only if the top ties into every strap at a pitch of
+about 300 um or less along it (the drop between feed points grows with the
+square of their distance). Met5 is the kit's top metal, so the top cannot
+reach the straps from above. In practice it feeds them at their ends, by
+continuing its own met5 straps into the block's at the east and west edges.
+With every strap fed only at its two ends, the drop at the middle of the
+die is about nine times larger, still well under the 3% limit. The top's own
+drop up to the block's edges adds to it. Note that the abstract
+(``birdwing_ltm.lef``) covers the whole die with a met5 obstruction, including
+the 30 um between each strap's end and the die edge, so a top router must be
+allowed to join the pin shapes there.
+
+.. list-table:: Power and static drop at ss, 1.60 V, 100 C on the sign-off workload
+   :header-rows: 1
+
+   * - Build
+     - Power
+     - Drop, straps fed along their length
+     - Drop, straps fed at both ends only
+   * - Installed kit (``full-5``)
+     - 171.9 mW
+     - 1.19 mV (0.07%)
+     - not run
+   * - Kit update (``update-3``)
+     - 173.2 mW
+     - 1.19 mV (0.07%)
+     - 10.3 mV (0.64%, ``ir-edge-1``)
+
+Of each figure, 118.4 mW is the SRAMs' share from their typical-only model
+(80 mW of it the stated 8 mW a macro), so all of them are estimates. The
+edge-fed runs are the ``power`` and ``ir`` checks of
+``signoff/birdwing_ltm_edge_fed.toml``, which feeds each strap at points on
+its last 1.6 um (``make ir-edge``, record of the edge-fed drop).
 
 Clocks
 ------
@@ -232,7 +279,9 @@ What sign-off covered
 ---------------------
 
 Sign-off is the ``signoff`` command with ``signoff/birdwing_ltm.toml``
-(installed kit) and ``signoff/birdwing_ltm_update.toml`` (kit update). Its
+(installed kit) and ``signoff/birdwing_ltm_update.toml`` (kit update), and
+``signoff/birdwing_ltm_power.toml`` for the power recovery once it has a
+build. Its
 checks cover function (the bench on the RTL and on the synthesized and final
 netlists, coverage, mutants), logic (equivalence of the final netlist to the
 synthesized one and to the RTL, structure, clock-domain crossings),
@@ -242,8 +291,19 @@ and ff with extracted parasitics, slack, clock tree and port skew, slew and
 load limits, the SDC against the specification's budgets, and exceptions).
 The project's own checks add scan shift through every chain, the four-state
 reset check and the clock-gate window bench on the final netlist, the
-floorplan and scan check, the withdrawn-cell check of the kit update, and
-clock insertion and skew at each corner.
+floorplan and scan check, the withdrawn-cell check of the kit update,
+clock insertion and skew at each corner, and the view constraints read in
+plain OpenSTA.
+
+Some of it is partial. The equivalence of the final netlist to the RTL
+proves all but 222 (installed kit) and 227 (kit update) of its 21,955
+compare points, all of them registers in ``u_log``, and those rest on 64
+random runs of 20,000 cycles. Both equivalence checks compare with
+``scan_en`` at 0 only, so the scan paths are left to the own scan shift
+simulation. DRC ran the kit's deck without its density rules, so metal and
+poly density was not checked. The SRAM is a black box in DRC and LVS, which
+check its edge and its pins but not its inside, and its timing and power
+come from its typical-only model.
 
 It does not cover signal integrity (crosstalk delay or noise), electromigration,
 dynamic drop, or the SRAM beyond its typical-only model, and the block has not

@@ -157,6 +157,8 @@ POWER_SKEW_TARGET = 0.55
 POWER_SETUP_MARGIN = 0.05
 POWER_HOLD_MARGIN = 0.05
 POWER_GUARD_ROUNDS = 6
+# Rounds of the whole stage, each without the cells the last one named
+POWER_ROUNDS = 3
 POWER_PORT_MARGIN = 0.03
 # Data buffers of drive 8 and up with 1 ns of setup slack at ss drop to the
 # smallest size of their family whose loads see at most 0.5 ns of slew at ss

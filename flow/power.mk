@@ -18,21 +18,34 @@ ifeq ($(ECO_STAGE),power)
 
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" "Power recovery" Extraction -- \
-		flow/power.tcl flow/power_route.tcl flow/power_check.tcl flow/common.tcl flow/settings.mk \
+		flow/power.tcl flow/power_route.tcl flow/power_check.tcl \
+		flow/common.tcl flow/settings.mk \
 		$(SDC_FUNC) $(FLOW_BUILD)/6_route.odb
 
-# Extraction, sizing against it, the route of the changed nets, and the
-# check of the extracted result. A result that breaks a floor is kept as
-# 6_eco_rejected.odb to be read.
+# Extraction, then rounds of sizing against it, the route of the changed
+# nets and the check of the extracted result. Each
+# round starts from the routed start again. A rejected round names the
+# changed cells on what broke a floor, which the next round leaves alone,
+# and its database is kept as 6_eco_rejected.odb to be read.
 $(FLOW_BUILD)/6_eco.odb: $(FLOW_BUILD)/6_eco.stamp
-	@b=$(FLOW_BUILD); rm -f $@; \
-	for step in extract size route; do \
-		POWER_STEP=$$step POWER_START=6_route POWER_TAG=before \
-			$(OPENROAD) -log $$b/6_power_$$step.log flow/power.tcl || { rm -f $@; exit 1; }; \
+	@b=$(FLOW_BUILD); rm -f $@ $$b/power/excluded.tcl; \
+	POWER_STEP=extract POWER_START=6_route POWER_TAG=before \
+		$(OPENROAD) -log $$b/6_power_extract.log flow/power.tcl || exit 1; \
+	for round in $$(seq 1 $(POWER_ROUNDS)); do \
+		echo "Power recovery round $$round"; \
+		log=$$([ $$round -eq 1 ] || echo _round$$round); \
+		POWER_STEP=size POWER_START=6_route $(OPENROAD) -log $$b/6_power_size$$log.log flow/power.tcl \
+			|| { rm -f $@; exit 1; }; \
+		POWER_STEP=route POWER_START=6_route $(OPENROAD) -log $$b/6_power_route$$log.log flow/power.tcl || { rm -f $@; exit 1; }; \
+		if POWER_STEP=check $(OPENROAD) -log $$b/6_power_check$$log.log flow/power.tcl; then \
+			exit 0; \
+		fi; \
+		mv -f $@ $$b/6_eco_rejected.odb; \
+		if [ "$$(cat $$b/power/named)" = 0 ]; then \
+			echo "Power recovery round $$round rejected, and no changed cell named"; exit 1; \
+		fi; \
 	done; \
-	if ! POWER_STEP=check $(OPENROAD) -log $$b/6_power_check.log flow/power.tcl; then \
-		mv -f $@ $$b/6_eco_rejected.odb; exit 1; \
-	fi
+	echo "Power recovery rejected in all $(POWER_ROUNDS) rounds"; exit 1
 
 endif
 

@@ -183,42 +183,6 @@ proc report_figures {title values} {
     }
 }
 
-switch $step {
-    extract {
-        read_three_corners
-        read_db $build/$::env(POWER_START).odb
-        extract $::env(POWER_TAG)
-        exit
-    }
-    route {
-        source $::env(FLOW_DIR)/power_route.tcl
-        exit
-    }
-    check {
-        source $::env(FLOW_DIR)/power_check.tcl
-        exit
-    }
-    size {}
-    default {
-        fail "unknown power step $step"
-    }
-}
-
-# Timing of the routed database
-read_three_corners
-read_db $build/$::env(POWER_START).odb
-time_extracted before
-repair_setup
-set before [figures]
-set out [open $build/power/before_figures.tcl w]
-puts $out [list set before $before]
-close $out
-report_to $build/6_power_before.rpt {
-    report_figures "routed, extracted" $before
-}
-
-# Changed cells and their masters at the start
-set originals [dict create]
 proc swap {name master} {
     set inst [get_cells $name]
     if {![dict exists $::originals $name]} {
@@ -277,23 +241,22 @@ proc tree_above {pin} {
     return $cells
 }
 
-set reference_pins [lmap key [lsort [array names ::clock_arrival::chosen]] {set ::clock_arrival::chosen($key)}]
-set tree [tree_cells]
-set tree_parent [dict create]
-set tree_children [dict create]
-foreach name [lsort [dict keys $tree]] {
-    set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set above [tree_above $input]
-    if {[llength $above]} {
-        dict set tree_parent $name [lindex $above 0]
-        dict lappend tree_children [lindex $above 0] $name
+# Clock tree cells, each one's parent and children, and the reference
+# registers of the port budgets
+proc tree_maps {} {
+    set ::reference_pins [lmap key [lsort [array names ::clock_arrival::chosen]] {set ::clock_arrival::chosen($key)}]
+    set ::tree [tree_cells]
+    set ::tree_parent [dict create]
+    set ::tree_children [dict create]
+    foreach name [lsort [dict keys $::tree]] {
+        set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set above [tree_above $input]
+        if {[llength $above]} {
+            dict set ::tree_parent $name [lindex $above 0]
+            dict lappend ::tree_children [lindex $above 0] $name
+        }
     }
 }
-set roles [dict create leaf 0 stand 0 upper 0]
-dict for {name role} $tree {
-    dict incr roles $role
-}
-puts "power: clock tree of [dict get $roles leaf] leaves, [dict get $roles stand] stand buffers and [dict get $roles upper] upper cells"
 
 # Stand buffer delays at the start, input to output by scene
 proc cell_delays {name} {
@@ -330,13 +293,6 @@ proc port_slacks {} {
         }
     }
     return $slacks
-}
-
-set port_start [port_slacks]
-set stands [lsort [dict keys [dict filter $tree value stand]]]
-set stand_delays [dict create]
-foreach name $stands {
-    dict set stand_delays $name [cell_delays $name]
 }
 
 # Pins over their slew or load limit, with the scan enable's case lifted
@@ -404,56 +360,6 @@ proc ladder {title sizes scene limit} {
     }
     fail "$title: cells still stepping up after 8 passes"
 }
-
-# Leaves, and then the upper cells that drive only leaves and stand buffers,
-# take the smallest inverter whose loads keep their typical slew under
-# POWER_CLOCK_SLEW.
-set sizes [dict create]
-foreach name [lsort [dict keys [dict filter $tree value leaf]]] {
-    dict set sizes $name $::env(POWER_LEAF_CELLS)
-}
-ladder leaves $sizes tt $::env(POWER_CLOCK_SLEW)
-set sizes [dict create]
-foreach name [lsort [dict keys [dict filter $tree value upper]]] {
-    if {![dict exists $tree_children $name]} continue
-    set lowest 1
-    foreach child [dict get $tree_children $name] {
-        if {[dict get $tree $child] eq "upper"} {
-            set lowest 0
-        }
-    }
-    if {$lowest && [get_property [get_cells $name] ref_name] ni $::env(POWER_UPPER_CELLS)} {
-        dict set sizes $name $::env(POWER_UPPER_CELLS)
-    }
-}
-ladder "lowest upper level" $sizes tt $::env(POWER_CLOCK_SLEW)
-
-# Stand buffers: the candidate whose delay at each scene comes nearest the
-# stand buffer's own, within POWER_STAND_TOLERANCE
-foreach name $stands {
-    set best ""
-    set best_error $::env(POWER_STAND_TOLERANCE)
-    foreach master $::env(POWER_STAND_CELLS) {
-        swap $name $master
-        set delays [cell_delays $name]
-        set error 0.0
-        foreach scene $::scenes {
-            set error [expr {max($error, abs([dict get $delays $scene] - [dict get $stand_delays $name $scene]))}]
-        }
-        if {$error <= $best_error && [load_slew $name tt] <= $::env(POWER_CLOCK_SLEW)} {
-            set best $master
-            set best_error $error
-        }
-    }
-    if {$best eq ""} {
-        restore $name
-    } else {
-        swap $name $best
-    }
-}
-set after_tree [figures]
-report_figures "tree resized, before timing guard" $after_tree
-puts "power: [llength [changed]] tree cells resized"
 
 # Guard: cells changed on what breaks a floor go back to their start masters.
 # A scene's worst slack may not end below the smaller of its start value and
@@ -572,15 +478,6 @@ proc guard {title} {
         fail "$title: $problems items still below a floor after $::env(POWER_GUARD_ROUNDS) guard rounds"
     }
 }
-guard "clock tree"
-set after_tree [figures]
-set tree_changed [llength [changed]]
-report_figures "clock tree resized" $after_tree
-
-# Data buffers of drive POWER_DATA_FROM and up, with POWER_DATA_SLACK of
-# setup slack, take the smallest size of their family whose loads see at
-# most POWER_DATA_SLEW at ss. Smaller buffers save too little to be routed
-# again.
 proc family_sizes {master} {
     foreach family $::env(POWER_DATA_FAMILIES) {
         set sizes [split $family ,]
@@ -590,10 +487,137 @@ proc family_sizes {master} {
     }
     return {}
 }
+switch $step {
+    extract {
+        read_three_corners
+        read_db $build/$::env(POWER_START).odb
+        extract $::env(POWER_TAG)
+        exit
+    }
+    route {
+        source $::env(FLOW_DIR)/power_route.tcl
+        exit
+    }
+    check {
+        source $::env(FLOW_DIR)/power_check.tcl
+        exit
+    }
+    size {}
+    default {
+        fail "unknown power step $step"
+    }
+}
+
+# Timing of the routed database
+read_three_corners
+read_db $build/$::env(POWER_START).odb
+time_extracted before
+repair_setup
+set before [figures]
+set out [open $build/power/before_figures.tcl w]
+puts $out [list set before $before]
+close $out
+report_to $build/6_power_before.rpt {
+    report_figures "routed, extracted" $before
+}
+
+
+# Cells that a rejected round names stay as they are
+set excluded [dict create]
+if {[file exists $build/power/excluded.tcl]} {
+    source $build/power/excluded.tcl
+    foreach name $excluded_cells {
+        dict set excluded $name 1
+    }
+}
+puts "power: [dict size $excluded] cells excluded by earlier rounds"
+
+# Changed cells and their masters at the start
+set originals [dict create]
+tree_maps
+set roles [dict create leaf 0 stand 0 upper 0]
+dict for {name role} $tree {
+    dict incr roles $role
+}
+puts "power: clock tree of [dict get $roles leaf] leaves, [dict get $roles stand] stand buffers and [dict get $roles upper] upper cells"
+
+
+set port_start [port_slacks]
+set out [open $build/power/port_start.tcl w]
+puts $out [list set port_start $port_start]
+close $out
+set stands [lsort [dict keys [dict filter $tree value stand]]]
+set stands [lmap name $stands {if {[dict exists $excluded $name]} continue; set name}]
+set stand_delays [dict create]
+foreach name $stands {
+    dict set stand_delays $name [cell_delays $name]
+}
+
+
+# Leaves, and then the upper cells that drive only leaves and stand buffers,
+# take the smallest inverter whose loads keep their typical slew under
+# POWER_CLOCK_SLEW.
+set sizes [dict create]
+foreach name [lsort [dict keys [dict filter $tree value leaf]]] {
+    if {[dict exists $excluded $name]} continue
+    dict set sizes $name $::env(POWER_LEAF_CELLS)
+}
+ladder leaves $sizes tt $::env(POWER_CLOCK_SLEW)
+set sizes [dict create]
+foreach name [lsort [dict keys [dict filter $tree value upper]]] {
+    if {[dict exists $excluded $name] || ![dict exists $tree_children $name]} continue
+    set lowest 1
+    foreach child [dict get $tree_children $name] {
+        if {[dict get $tree $child] eq "upper"} {
+            set lowest 0
+        }
+    }
+    if {$lowest && [get_property [get_cells $name] ref_name] ni $::env(POWER_UPPER_CELLS)} {
+        dict set sizes $name $::env(POWER_UPPER_CELLS)
+    }
+}
+ladder "lowest upper level" $sizes tt $::env(POWER_CLOCK_SLEW)
+
+# Stand buffers: the candidate whose delay at each scene comes nearest the
+# stand buffer's own, within POWER_STAND_TOLERANCE
+foreach name $stands {
+    set best ""
+    set best_error $::env(POWER_STAND_TOLERANCE)
+    foreach master $::env(POWER_STAND_CELLS) {
+        swap $name $master
+        set delays [cell_delays $name]
+        set error 0.0
+        foreach scene $::scenes {
+            set error [expr {max($error, abs([dict get $delays $scene] - [dict get $stand_delays $name $scene]))}]
+        }
+        if {$error <= $best_error && [load_slew $name tt] <= $::env(POWER_CLOCK_SLEW)} {
+            set best $master
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        restore $name
+    } else {
+        swap $name $best
+    }
+}
+set after_tree [figures]
+report_figures "tree resized, before timing guard" $after_tree
+puts "power: [llength [changed]] tree cells resized"
+
+guard "clock tree"
+set after_tree [figures]
+set tree_changed [llength [changed]]
+report_figures "clock tree resized" $after_tree
+
+# Data buffers of drive POWER_DATA_FROM and up, with POWER_DATA_SLACK of
+# setup slack, take the smallest size of their family whose loads see at
+# most POWER_DATA_SLEW at ss. Smaller buffers save too little to be routed
+# again.
 set sizes [dict create]
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
-    if {[dict exists $tree $name]} continue
+    if {[dict exists $tree $name] || [dict exists $excluded $name]} continue
     set master [get_property $inst ref_name]
     set family [family_sizes $master]
     if {![llength $family]} continue

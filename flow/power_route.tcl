@@ -1,22 +1,10 @@
-# Resized cells and the nets they drive, routed again in their old guides
+# Resized cells keep their origins, and every net on them is routed again
+# in its old guides. A net that keeps its wires is not completed by the
+# router where the resized cell's pin moved (power-4 and power-5: pins not
+# visited), so input nets lose their wires too.
 read_db $build/$::env(POWER_START).odb
 set block [ord::get_db_block]
 source $build/power/changes.tcl
-
-# Each resized cell keeps its row and stays inside its old outline, moved by
-# whole sites so that its input pin sits where the old one did, and the wires
-# of its input net stay. Only the nets it drives are routed again. Routing a
-# cell's input net again reroutes the level above it and every sibling on
-# that net (power-3: a stand buffer 0.25 ns slower than the sizing had it).
-proc input_center {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            return [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-    }
-    fail "[$inst getName] has no input"
-}
 
 set nets [dict create]
 set resized 0
@@ -25,20 +13,13 @@ foreach {name start master} $changes {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start} {
         fail "$name is not a $start in the start database"
     }
-    set before [input_center $inst]
-    set width [[$inst getMaster] getWidth]
-    lassign [$inst getLocation] x y
     if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
         fail "$name could not take $master"
     }
-    set site [[[$inst getMaster] getSite] getWidth]
-    set shift [expr {round(double($before - [input_center $inst]) / $site) * $site}]
-    set shift [expr {max(0, min($shift, $width - [[$inst getMaster] getWidth]))}]
-    $inst setLocation [expr {$x + $shift}] $y
     incr resized
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
             dict set nets [$net getName] $net
         }
     }

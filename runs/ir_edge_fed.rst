@@ -16,28 +16,29 @@ How it was run
 
 ``scripts/edge_sources.py`` reads a database with ``openroad -python``,
 finds the met5 straps of each supply net and writes
-``signoff/birdwing_ltm_edge_fed.toml``. That configuration includes the
-hand-off configuration, ``signoff/birdwing_ltm_update.toml``, so the
-corners, the updated kit, the modes and the 3% limit are the same, and adds
-``power.sources`` with one point half a strap width in from each end of
-every strap. Sign-off draws a 1.6 um square around each point, which then
-covers exactly the last 1.6 um of the strap (``x`` 29.9 to 31.5 um and
-3,251.52 to 3,253.12 um in the solver's script). ``[vars]`` comes with the
-include, so ``-D build=...`` points the run at another build with the same
-grid.
+``signoff/birdwing_ltm_edge_fed.toml``, which includes the configuration
+named as its third argument, so that the corners, the updated kit, the
+modes and the 3% limit are that configuration's, and adds ``power.sources``
+with one point half a strap width in from each end of every strap.
+Sign-off draws a 1.6 um square around each point, which then covers exactly
+the last 1.6 um of the strap (``x`` 29.9 to 31.5 um and 3,251.52 to
+3,253.12 um in the solver's script). ``[vars]`` comes with the include, so
+``-D build=...`` points the run at another build with the same grid.
 
 ::
 
    openroad -python -no_splash -exit scripts/edge_sources.py \
-       build/birdwing_ltm_update/6_final.odb signoff/birdwing_ltm_edge_fed.toml
+       build/birdwing_ltm_update/6_final.odb signoff/birdwing_ltm_edge_fed.toml \
+       signoff/birdwing_ltm_update.toml
    signoff run signoff/birdwing_ltm_edge_fed.toml --only power,ir --out build/ir_edge -j 4
 
 ``ir-edge-1`` is that run on the kit-update build's final database (the
 database of ``update-3``), 7 minutes 41 seconds on four threads. The same
-run through ``make -f flow/ir.mk ir-edge IR_OUT=build/ir_edge_make``
-(``ir-edge-2``) gave the same figures to the last digit. ``make -f
-flow/ir.mk edge-sources`` writes the configuration again, from
-``$(IR_BUILD)/6_final.odb``. The generator stops on a database without a
+run through make (``ir-edge-2``) gave the same figures to the last digit.
+The committed configuration includes the power-recovery configuration
+(``make edge-sources`` writes it from ``$(IR_BUILD)/6_final.odb``), whose
+grid is the same, and ``make ir-edge`` runs it on the power build, or on
+another with ``IR_BUILD``. The generator stops on a database without a
 supply net or without a met5 strap on one (tried on the installed build's
 floorplan database, ``no supply net``).
 
@@ -106,9 +107,8 @@ Not checked
 
 - A feed at one end only. An evenly loaded strap would then drop I R / 2,
   about 39 mV (2.5%), before the SRAMs' share, so close to the 48 mV limit.
-- The power-recovery build. It shares the floorplan and the grid, so the
-  same configuration runs on it with ``-D build=build/birdwing_ltm_power``
-  (or ``IR_BUILD`` in ``flow/ir.mk``).
+- The power-recovery build, which has no database yet. It shares the
+  floorplan and the grid, so ``make ir-edge`` runs on it as it stands.
 - How the top's met5 meets the straps. They end 29.9 um (west) and 30.11 um
   (east) inside the die edge, under the abstract's met5 obstruction.
 - Current density, which sign-off does not judge. The largest met5 end

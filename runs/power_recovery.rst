@@ -140,3 +140,104 @@ output (``clk_pass2_0_95_pad_83``, clkbuf_4), the extraction 0.664 ns. A
 cell's input net is a net of the level above, so every resized leaf or
 stand buffer had its parent's whole net routed again, and with it the
 wiring of all its siblings, which the sizing had timed on the old wires.
+
+``power-4`` kept the wires of every input net and moved each resized cell
+by whole sites inside its old outline so that its input pin's centre sat
+where the old one was; only the nets the cells drive lost their wires. The
+detailed route then stopped on nets whose wires no longer reached the moved
+pin::
+
+   Error: clk_pass2_1_17_net 1 pin not visited #guides = 9
+   Error: checkConnectivity break, net s_axil_wdata[1]
+
+The router does not complete a net that still has wires. A trial with 60
+cells had routed clean only because their pins had not moved. ``power-5``
+placed each cell where its input pin covered a via that the old wire lands
+on the old pin with (1,785 of the 2,848 cells), and routed the other input
+nets again. It stopped the same way on nets of cells that kept their wires
+(``u_pass1.tag_3[14] 1 pin not visited``). No resized tree cell could keep
+its wires in any case: the input pin of clkinv_16 and clkbuf_16 is a met1
+bar that the wire joins from above, and that of the smaller sizes is on
+li1.
+
+So every net on a resized cell is routed again, as in ``power-3``, and the
+stage now runs in rounds (``power-6``). A rejected round names the changed
+cells on each path, clock sink and skew that broke a floor in its
+extraction, with the same attribution as the sizing's guard, and the next
+round sizes again from the start with those cells left as they are, up to
+three rounds.
+
+What the sizing saves
+---------------------
+
+Sign-off's ``power`` check alone (``signoff run
+signoff/birdwing_ltm_power.toml --only power``, ``power-3-eval``) on
+``power-3``'s rejected database, routed but without fill, read 166.67 mW
+against 173.16 mW, so the sizing that the rounds start from meets the
+168.0 mW goal by 1.3 mW once its timing holds. By group
+(``scripts/power_groups.py``, SRAMs' stated 80 mW aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``update-3``
+     - ``power-3-eval``
+     - Change
+   * - Tree leaves
+     - 7.41 mW
+     - 6.15 mW
+     - -1.26 mW
+   * - Tree upper levels
+     - 8.74 mW
+     - 6.71 mW
+     - -2.04 mW
+   * - Stand buffers
+     - 4.68 mW
+     - 2.76 mW
+     - -1.92 mW
+   * - Flip-flops and clock gates
+     - 18.69 mW
+     - 18.55 mW
+     - -0.14 mW
+   * - Data buffers
+     - 7.90 mW
+     - 6.78 mW
+     - -1.12 mW
+   * - Other logic
+     - 7.36 mW
+     - 7.34 mW
+     - -0.02 mW
+   * - SRAM, Liberty part
+     - 38.37 mW
+     - 38.37 mW
+     - 0
+   * - All instances
+     - 93.16 mW
+     - 86.67 mW
+     - -6.49 mW
+
+The upper levels save most although only 64 of their 228 cells changed
+size, because the 532 resized leaves below them present a quarter to a half
+of the input capacitance they did (``power-3``'s change list: 532 leaves,
+64 upper cells, 151 stand buffers and 2,101 data buffers).
+
+Synthesis warnings
+------------------
+
+The synthesis log (``1_synth.log``, the same netlist in every build) has
+four warnings on the loop index of the register read mux in
+``rtl/ltm_regs.v``, one for each slice of the integer ``r``::
+
+   Warning: Latch inferred for signal `$paramod\ltm_regs\SEGMENTS=...\r [0]' from process `...$proc$rtl/ltm_regs.v:254$425'
+   Warning: Latch inferred for signal `...\r [5:1]' ...
+   Warning: Latch inferred for signal `...\r [6]' ...
+   Warning: Latch inferred for signal `...\r [31:7]' ...
+
+``r`` is declared at module level and assigned only in the ``default``
+branch of the combinational block, so Yosys sees it hold its value in the
+other branches. Nothing reads it outside the loop, and the latches are
+swept: sign-off's structure check reads the netlist with ``0 unlisted
+latches`` (``update-3``). The RTL is frozen, so the warnings stay until the
+next RTL change that a report calls for, which should make ``r`` local to
+the loop.

@@ -568,3 +568,83 @@ wires before routing. A dash means the stage does not give the figure.
      - 0 DRC, LVS clean
      - SIGNOFF PASS, 31 checks with frozen, figures as recorded
      - release
+   * - views-dev
+     - 2f08522
+     - views of update-3's database with self-contained SDC, read in plain OpenSTA
+     - +0.078
+     - 0
+     - +0.280 (ss), +0.039 (ff)
+     - -
+     - -
+     - view check passes at ss and ff in both modes, its fault fails
+     - release
+   * - ir-edge-1
+     - ef6bf74
+     - sign-off power and ir on update-3's database, straps fed at both ends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 173.2 mW, drop 10.27 mV (VPWR), 10.26 mV (VGND)
+     - ir_edge_fed
+   * - power-1
+     - 3fb1693
+     - power stage on update-3's database, stopped in the antenna round
+     - -
+     - -
+     - -
+     - 597 (incremental)
+     - 0 before the antenna round
+     - 747 tree cells and 2,101 buffers resized; DRT-0352
+     - power_recovery
+   * - power-2
+     - 3fb1693 and guide fix
+     - power stage, changed nets through an incremental global route
+     - -0.070 (own extraction)
+     - -
+     - +0.021 (ff)
+     - 597 (incremental)
+     - 0
+     - rejected: latest sink 3.877 ns, 139 slew pins over
+     - power_recovery
+   * - power-3
+     - old guides
+     - power stage, changed nets in their old guides
+     - -0.004 (own extraction)
+     - -
+     - -0.012 (ff)
+     - 0
+     - 0
+     - rejected: latest sink 3.498 ns, skew 0.619 ns at ss
+     - power_recovery
+   * - power-4
+     - 45c0816
+     - power stage, input nets kept with each cell's input pin where it was
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - stopped in the detailed route: pins not visited
+     - power_recovery
+   * - power-3-eval
+     - 45c0816
+     - sign-off power alone on power-3's rejected database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 166.67 mW
+     - power_recovery
+   * - power-5
+     - cells placed to keep input wires
+     - power stage, 1,785 cells keep their input wires
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - stopped in the detailed route: pins not visited
+     - power_recovery

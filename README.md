@@ -12,7 +12,7 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 1.0 (`full-5 release`, `update-3 release`: SIGNOFF PASS, 31 checks each).** Both builds pass sign-off: the installed-kit build
+**Status: release 1.0 (`full-5 release`, `update-3 release`: SIGNOFF PASS, 31 checks each); release 1.1 is under way and not signed off.** Both 1.0 builds pass sign-off: the installed-kit build
 (`full-5`, flow at commit `cdb550f`) and the kit-update ECO build on its
 database (`update-3`, flow at commit `f19953e`), each with `signoff run
 --record` and then `signoff run --release`, and the own checks on each pass.
@@ -21,12 +21,24 @@ The picture above is the ECO build's routed layout. The closure run
 routed it (`route-12`) and repaired it after routing in three rounds
 (`eco-8`); the kit update (`runs/kit_update_eco.rst`) took that database
 onto the updated kit in two ECO rounds (`eco-update-3`). The release record
-is `runs/release.rst`. The builds came from make stage by stage (`make gds
-views-installed`, `make eco-update`), with the own checks and the sign-off
-runs started beside each other rather than through the one `make signoff`
-target, and rounds 2 and 3 of the installed build's ECO ran as sessions of
-its script outside make (closure record); a single `make signoff` from an
-empty build folder was not run for this release.
+is `runs/release.rst`. Release 1.0 builds from commit `e82d8ec` with `make
+signoff` in a clean checkout (installed build, then the kit-update ECO on
+its final database); its builds came from make stage by stage (`make gds
+views-installed`, `make eco-update`), and rounds 2 and 3 of the installed
+build's ECO ran as sessions of its script outside make (closure record).
+
+Release 1.1 adds a power-recovery ECO on the kit-update layout, since the
+power limits of the block ask for at most 168.0 mW and `update-3` draws
+173.16 mW. The stage (`flow/power.tcl`, `make eco-power`) resizes clock tree
+cells and data buffers in place; its sizing predicts 6.8 mW saved, but the
+routes of the changed nets move the clock arrivals away from what the sizing
+timed, and its own extracted check has rejected every result so far
+(`power-2` to `power-5`, `runs/power_recovery.rst`). There is no power build
+yet, so the power goal, its sign-off and its own checks stand open in
+`signoff/pending`. The views now carry self-contained SDC for each corner
+and mode, checked in plain OpenSTA (`make check-views`), on the installed
+and kit-update builds; the integration notes give the drop with the met5
+straps fed only at their ends (`ir-edge-1`, 10.3 mV).
 
 ## Targets and results
 
@@ -66,6 +78,25 @@ model and are estimates.
 
 ## What is open
 
+- Release 1.1. The power-recovery build does not exist yet: the power
+  stage's extracted check has rejected every result (`power-2` to
+  `power-5`), because the nets of the level above each resized tree cell
+  are routed again and their new wiring moves the clock arrivals by up to
+  0.25 ns from what the sizing timed on the old wiring. A stage that takes
+  the cells a rejected result names back out and sizes again from the
+  start has not been written. The power goal (168.0 mW), the power build's
+  sign-off and its own checks stand in `signoff/pending`, and no clean
+  `make signoff` of the three builds nor release run of release 1.1 has
+  been made.
+- The abstract of the block covers the whole die with a met5 obstruction,
+  including the 30 um between the ends of the met5 supply straps and the
+  die's east and west edges, where a top has to join them (integration
+  notes, Power).
+- Synthesis reports four `Latch inferred` warnings on the loop index `r`
+  in `rtl/ltm_regs.v` (process at line 254); sign-off's structure check
+  finds no latch in the netlist (`0 unlisted latches`). The RTL is frozen,
+  so the warnings stay until the next RTL change that a report calls for
+  (record of the power recovery).
 - The installed build's ECO ran at `cdb550f`. The ECO stage's later change
   for the kit update (a buffer at the over-limit loads, `f19953e`) is
   behind `ECO_OVER_LIMIT_AT_LOADS`, which only the update's make sets, so
@@ -146,17 +177,32 @@ that sink, and a round whose latest sink ends later is rejected. Each
 stage writes a database under `build/birdwing_ltm/` and reruns only when the
 content of its inputs changes.
 
-`make signoff` builds every stage and runs `make signoff-installed` (the own
-checks: scan shift through every chain, the four-state reset check and the
-clock-gate window bench on the final netlist, the floorplan and scan check,
-clock insertion and skew at ss, tt and ff; then `signoff run
-signoff/birdwing_ltm.toml`), then `make signoff-update` (the kit-update ECO
-on the installed build's final database, its own checks, and `signoff run
-signoff/birdwing_ltm_update.toml`). It fails at the end if either failed.
-`make signoff SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv`. From an
-empty build folder the installed build took about three and a half hours on
-this machine (`full-2`); the route and post-route repair of the closure run
-took about 80 minutes of detailed routing each, and each antenna round of the
-repair another 7 to 45 minutes (`route-8`, `eco-5`).
+`make eco-update` builds the kit-update ECO on the installed build's final
+database (`build/birdwing_ltm_update/`), and `make eco-power` the power
+recovery on the kit-update build's final database
+(`build/birdwing_ltm_power/`), each through a make of its own from the ECO
+stage on. The power stage (`flow/power.tcl`) extracts its start at ss, tt
+and ff, resizes clock tree leaves, the lowest upper tree level, stand
+buffers and data buffers against that extraction with a guard that restores
+any change on a path, clock sink or skew that falls below its floor, routes
+again only the nets on resized cells, and fails when its own extraction of
+the result breaks a floor. `make views` writes the hand-off views of every
+build, the power build's being the ones handed over, and `make check-views`
+reads a build's view constraints in plain OpenSTA against the flow's own
+slack. `make ir-edge` runs sign-off's `power` and `ir` with the met5 straps
+fed only at their ends.
+
+`make signoff` builds the installed design to its views, then the
+kit-update ECO, then the power recovery, one after another. As soon as a
+build's database and views exist, its own checks (scan shift through every
+chain, the four-state reset check and the clock-gate window bench on the
+final netlist, the floorplan check, against its start for the ECO builds,
+the withdrawn-cell check, clock insertion and skew at ss, tt and ff, the
+view constraints in plain OpenSTA) and its `signoff run` start in the
+background with their output in `build/logs/` (`make signoff-installed-run`,
+`signoff-update-run`, `signoff-power-run`). The target fails at the end if
+any build, check or sign-off run failed. `make signoff SIGNOFF_FLAGS=--record`
+also writes `runs/signoff.csv`. From an empty build folder the installed
+build took about three and a half hours on this machine (`full-2`).
 
 CI's run of `make ci` on a clean clone with an empty HOME took about 10 minutes on this machine, beside a sign-off run (commit `f19953e`).
