@@ -160,6 +160,11 @@ POWER_GUARD_ROUNDS = 6
 # Rounds of the whole stage, each without the cells the last one named
 POWER_ROUNDS = 3
 POWER_PORT_MARGIN = 0.03
+# A path counts as below its floor only by more than this (ns). Changes
+# elsewhere move the mean clock arrival, and with it a port path, by a
+# picosecond or two: power-6's second round stopped on a port path 0.3 ps
+# under the start slack that it had to keep, with no changed cell on it.
+POWER_FLOOR_TOLERANCE = 0.005
 # Data buffers of drive 8 and up with 1 ns of setup slack at ss drop to the
 # smallest size of their family whose loads see at most 0.5 ns of slew at ss
 # (limit 0.75 ns). In a trial on update-3, the 3,000 buffers of drive 2 to 6

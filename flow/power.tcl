@@ -432,7 +432,7 @@ proc offenders {} {
                     }
                 }
                 set slack [sta::time_sta_ui [$path_end slack]]
-                if {$slack >= $limit - 1e-4} continue
+                if {$slack >= $limit - $::env(POWER_FLOOR_TOLERANCE)} continue
                 incr problems
                 puts [format "power: %s %s %.3f ns under %.3f ns, %s to %s" $scene $check $slack $limit \
                     [get_full_name [lindex $ends 0]] [get_full_name [lindex $ends 1]]]

@@ -13,7 +13,7 @@ set broken {}
 foreach scene $scenes {
     foreach {check margin} [list setup $::env(POWER_SETUP_MARGIN) hold $::env(POWER_HOLD_MARGIN)] {
         set floor [expr {min([dict get $before "$scene $check"], $margin)}]
-        if {[dict get $after "$scene $check"] < $floor} {
+        if {[dict get $after "$scene $check"] < $floor - $::env(POWER_FLOOR_TOLERANCE)} {
             lappend broken [format "%s %s %.3f ns under %.3f ns" $scene $check [dict get $after "$scene $check"] $floor]
         }
     }

@@ -167,6 +167,21 @@ extraction, with the same attribution as the sizing's guard, and the next
 round sizes again from the start with those cells left as they are, up to
 three rounds.
 
+``power-6``'s first round repeated ``power-3`` to the picosecond (the stage
+is deterministic at its eight threads) and named 52 cells, all of them in
+the clock tree (30 leaves, 15 stand buffers, 7 upper cells): those around
+the latest sink and the early and late ends of the skew at ss, and the
+trees above the hold and setup paths under their floors. The second round's sizing then stopped in
+its guard::
+
+   power: ss setup 0.046 ns under 0.046 ns, s_axil_wstrb[0] to u_regs.staging_curve[16][6]_reg/D
+   [ERROR FLW-0001] data buffers: 1 items below a floor, and no changed cell on them
+
+That port path has to keep its start slack, and the 52 cells left alone
+had moved the mean clock arrival, and with it the path, by 0.3 ps. A path
+now counts as below its floor only by more than 5 ps
+(``POWER_FLOOR_TOLERANCE``), in the guard and in the check alike.
+
 What the sizing saves
 ---------------------
 

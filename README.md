@@ -185,9 +185,11 @@ stage on. The power stage (`flow/power.tcl`) extracts its start at ss, tt
 and ff, resizes clock tree leaves, the lowest upper tree level, stand
 buffers and data buffers against that extraction with a guard that restores
 any change on a path, clock sink or skew that falls below its floor, routes
-again only the nets on resized cells, and fails when its own extraction of
-the result breaks a floor. `make views` writes the hand-off views of every
-build, the power build's being the ones handed over, and `make check-views`
+again every net on a resized cell in its old guides, and checks its own
+extraction of the result against the same floors. A rejected round names
+the changed cells on what broke a floor, and the next round sizes again from
+the start without them, up to three rounds. `make views` writes the views of every build
+(the kit-update build's are those of release 1.0), and `make check-views`
 reads a build's view constraints in plain OpenSTA against the flow's own
 slack. `make ir-edge` runs sign-off's `power` and `ir` with the met5 straps
 fed only at their ends.
