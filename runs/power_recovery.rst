@@ -182,6 +182,27 @@ had moved the mean clock arrival, and with it the path, by 0.3 ps. A path
 now counts as below its floor only by more than 5 ps
 (``POWER_FLOOR_TOLERANCE``), in the guard and in the check alike.
 
+The second round was then run again from that point as sessions of the
+stage's script outside make (``power-6b``: sizing with the 52 cells left
+alone, route, check), since a new make of the stage starts from its first
+round. It resized 705 tree cells and 2,099 data buffers, routed 4,357 nets
+again with no router or antenna violation left, and its check failed on
+one floor only::
+
+   ss setup 0.005 hold 0.298, clock latest 3.407 earliest 2.882 skew 0.525
+   tt setup 3.459 hold 0.121, clock latest 1.955 earliest 1.644 skew 0.311
+   ff setup 4.200 hold 0.051, clock latest 1.340 earliest 1.121 skew 0.220
+   pins over max slew 0, over max capacitance 0
+   floors broken: 1
+     ss setup 0.005 ns under 0.046 ns
+
+Every clock figure, hold and the electrical limits held their floors; the
+worst setup path at ss kept 5 ps in the stage's own three-corner session.
+The round named six more cells, four leaves and two stand buffers of
+``clk_pass2`` (``clk_pass2_0_3`` to ``_6``, ``clk_pass2_1_0_pad_87``,
+``clk_pass2_1_2_pad_86``), for a third round.
+
+
 What the sizing saves
 ---------------------
 

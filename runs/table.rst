@@ -648,3 +648,23 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - stopped in the detailed route: pins not visited
      - power_recovery
+   * - power-6
+     - da3726d
+     - power stage in rounds: round 1 as power-3, round 2 stopped in its sizing guard
+     - -0.004 (round 1, own extraction)
+     - -
+     - -0.012 (ff, round 1)
+     - 0
+     - 0
+     - round 1 named 52 tree cells; round 2 stopped on a port path 0.3 ps under its floor
+     - power_recovery
+   * - power-6b
+     - da3726d
+     - round 2 again, sessions of the stage outside make
+     - +0.005 (own extraction)
+     - -
+     - +0.051 (ff)
+     - 0
+     - 0
+     - rejected on ss setup under its 0.046 ns floor only; latest sink 3.407 ns, skew 0.525 ns; named 6 cells
+     - power_recovery

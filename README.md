@@ -30,12 +30,15 @@ build's ECO ran as sessions of its script outside make (closure record).
 Release 1.1 adds a power-recovery ECO on the kit-update layout, since the
 power limits of the block ask for at most 168.0 mW and `update-3` draws
 173.16 mW. The stage (`flow/power.tcl`, `make eco-power`) resizes clock tree
-cells and data buffers in place; its sizing predicts 6.8 mW saved, but the
-routes of the changed nets move the clock arrivals away from what the sizing
-timed, and its own extracted check has rejected every result so far
-(`power-2` to `power-5`, `runs/power_recovery.rst`). There is no power build
-yet, so the power goal, its sign-off and its own checks stand open in
-`signoff/pending`. The views now carry self-contained SDC for each corner
+cells and data buffers in place and reroutes the nets on them; sign-off's
+power check on an early, rejected result read 166.67 mW (`power-3-eval`).
+The routes of the changed nets move the clock arrivals away from what the
+sizing timed, so the stage runs in rounds that leave out the cells a
+rejected round names. Its own extracted check has rejected every result so
+far; the latest (`power-6b`, a second round) missed only its ss setup floor
+of 0.046 ns with +0.005 ns left (`runs/power_recovery.rst`). There is no
+power build yet, so the power goal, its sign-off and its own checks stand
+open in `signoff/pending`. The views now carry self-contained SDC for each corner
 and mode, checked in plain OpenSTA (`make check-views`), on the installed
 and kit-update builds; the integration notes give the drop with the met5
 straps fed only at their ends (`ir-edge-1`, 10.3 mV).
@@ -80,14 +83,15 @@ model and are estimates.
 
 - Release 1.1. The power-recovery build does not exist yet: the power
   stage's extracted check has rejected every result (`power-2` to
-  `power-5`), because the nets of the level above each resized tree cell
+  `power-6b`), because the nets of the level above each resized tree cell
   are routed again and their new wiring moves the clock arrivals by up to
-  0.25 ns from what the sizing timed on the old wiring. A stage that takes
-  the cells a rejected result names back out and sizes again from the
-  start has not been written. The power goal (168.0 mW), the power build's
-  sign-off and its own checks stand in `signoff/pending`, and no clean
-  `make signoff` of the three builds nor release run of release 1.1 has
-  been made.
+  0.25 ns from what the sizing timed on the old wiring. The stage's rounds
+  leave out the cells that a rejected round names; no make of the stage
+  has yet run its rounds to the end (`power-6b` ran its second round by
+  hand and missed the ss setup floor by 41 ps with +0.005 ns left). The
+  power goal (168.0 mW), the power build's sign-off and its own checks
+  stand in `signoff/pending`, and no clean `make signoff` of the three
+  builds nor release run of release 1.1 has been made.
 - The abstract of the block covers the whole die with a met5 obstruction,
   including the 30 um between the ends of the met5 supply straps and the
   die's east and west edges, where a top has to join them (integration
