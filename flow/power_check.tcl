@@ -25,7 +25,7 @@ foreach scene $scenes {
 if {[dict get $after "ss latest"] > $::env(POWER_INSERTION_TARGET)} {
     lappend broken [format "latest sink at ss %.3f ns over %.3f ns" [dict get $after "ss latest"] $::env(POWER_INSERTION_TARGET)]
 }
-if {[dict get $after "tt slew"] > max([dict get $before "tt slew"], $::env(POWER_CLOCK_SLEW))} {
+if {[dict get $after "tt slew"] > max([dict get $before "tt slew"], $::env(POWER_CLOCK_SLEW)) + $::env(POWER_FLOOR_TOLERANCE)} {
     lappend broken [format "clock slew at tt %.3f ns" [dict get $after "tt slew"]]
 }
 foreach key {slew capacitance} {

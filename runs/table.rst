@@ -668,3 +668,13 @@ wires before routing. A dash means the stage does not give the figure.
      - 0
      - rejected on ss setup under its 0.046 ns floor only; latest sink 3.407 ns, skew 0.525 ns; named 6 cells
      - power_recovery
+   * - power-6c
+     - da3726d
+     - round 3 by hand, 58 cells left alone
+     - +0.043 (own extraction)
+     - -
+     - +0.047 (ff)
+     - 0
+     - 0
+     - rejected on the typical clock slew floor only (0.131 against 0.129 ns); latest sink 3.401 ns, skew 0.516 ns
+     - power_recovery

@@ -35,8 +35,11 @@ power check on an early, rejected result read 166.67 mW (`power-3-eval`).
 The routes of the changed nets move the clock arrivals away from what the
 sizing timed, so the stage runs in rounds that leave out the cells a
 rejected round names. Its own extracted check has rejected every result so
-far; the latest (`power-6b`, a second round) missed only its ss setup floor
-of 0.046 ns with +0.005 ns left (`runs/power_recovery.rst`). There is no
+far; the latest (`power-6c`, a third round run by hand) held every timing
+and clock floor (ss setup +0.043 ns, ff hold +0.047 ns, latest sink 3.401
+ns, skew 0.516 ns) and missed only the start's typical clock slew, 131
+against 129 ps, a floor that now has the same 5 ps tolerance as the others
+(`runs/power_recovery.rst`). There is no
 power build yet, so the power goal, its sign-off and its own checks stand
 open in `signoff/pending`. The views now carry self-contained SDC for each corner
 and mode, checked in plain OpenSTA (`make check-views`), on the installed
@@ -87,8 +90,9 @@ model and are estimates.
   are routed again and their new wiring moves the clock arrivals by up to
   0.25 ns from what the sizing timed on the old wiring. The stage's rounds
   leave out the cells that a rejected round names; no make of the stage
-  has yet run its rounds to the end (`power-6b` ran its second round by
-  hand and missed the ss setup floor by 41 ps with +0.005 ns left). The
+  has yet run its rounds to the end (`power-6b` and `power-6c` ran the
+  second and third rounds by hand; the third missed only the typical clock
+  slew floor of the start, 131 against 129 ps). The
   power goal (168.0 mW), the power build's sign-off and its own checks
   stand in `signoff/pending`, and no clean `make signoff` of the three
   builds nor release run of release 1.1 has been made.
