@@ -225,11 +225,13 @@ at which they are sampled low.
      - 2 ``cfg_clk`` cycles
      - AXI4-Lite slave and staging registers
    * - Both together
-     - 4 ``clk`` cycles, overlapping
+     - 4 ``clk`` cycles and 2 ``cfg_clk`` cycles, both low on one
+       ``cfg_clk`` edge
      - Everything, with the parameters back to their reset values
 
-At power-up both must be low together for at least four ``clk`` cycles with
-both clocks running.
+Both resets count as together when both are sampled low on one ``cfg_clk``
+edge. At power-up both must be low together, each for its minimum length,
+with both clocks running.
 
 Pins
 ----

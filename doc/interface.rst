@@ -188,12 +188,14 @@ which they are sampled low.
      - AXI4-Lite slave, staging registers to their reset values, COMMIT
      - Active parameter set, everything on ``clk``
    * - Both together
-     - 4 ``clk`` cycles, overlapping
+     - 4 ``clk`` cycles and 2 ``cfg_clk`` cycles, both low on one
+       ``cfg_clk`` edge
      - All of the above, and the active parameter set to the reset values
      -
 
 The active parameter set takes its reset values only when both resets are low
-together, which is required at power-up. A core reset alone keeps the last
+together, which is required at power-up. Both resets count as together when
+both are sampled low on one ``cfg_clk`` edge. A core reset alone keeps the last
 committed set, so a half-written staging set never becomes active through a
 reset. The minimum lengths cover the clock-gate enable registers (which reset
 to open, so that the gated units see reset edges), the gate latches, and the
@@ -205,7 +207,8 @@ While ``rst_n`` is low the block ignores ``s_axis_tvalid`` and holds
 low, so no transfer is accepted. A transfer in progress when a reset is
 asserted is lost: its response is not sent. The first cycle after either reset
 ends accepts transfers normally. After ``rst_n`` the block waits for a pixel
-with ``s_axis_tuser``. Pixels before it are dropped and set FRAME_ERROR.
+with ``s_axis_tuser``. Pixels before it are dropped and set FRAME_ERROR. That
+first start of frame sets no FRAME_ERROR.
 
 Pixel input
 -----------
@@ -234,7 +237,7 @@ each line, input or flush. A pixel beat is a cycle with ``s_axis_tvalid`` high.
      - Starts line 0 of a new frame, copies the staging set first if COMMIT
        is set, and counts a frame. Sets FRAME_ERROR if the previous frame had
        not yet started all of its HEIGHT lines and six flush lines, whose
-       remaining lines are then not made.
+       remaining lines are then not made. The new frame is exact.
    * - ``tuser`` low
      - idle
      - Starts the next line, if the frame has started fewer than HEIGHT
@@ -254,9 +257,12 @@ of a line also sets LINE_ERROR. FRAME_COUNT counts every start of frame, one
 that sets FRAME_ERROR too. A flush line due on the edge of a dropped beat still
 starts, and a beat with ``tuser`` on the edge at which a flush line is due
 starts the new frame instead. A line starts only on a beat
-and always runs its full WIDTH + 6 slots. After any error flag is set, the
-output values are unspecified until the next frame that starts correctly,
-while the output timing rules below still hold.
+and always runs its full WIDTH + 6 slots. Each flag is set, and FRAME_COUNT
+counts, on the ``clk`` edge after the one that samples its beat (for a pixel
+slot without a beat, that slot's edge). After any error flag is set, the
+output values are unspecified until the next start of frame, while the output
+timing rules below still hold. That frame is exact, also when its own start
+sets FRAME_ERROR.
 
 Pixel output
 ------------
@@ -268,12 +274,13 @@ line r + 6 started. With the sensor's periodic 576-clock lines, each output
 pixel leaves 6 x 576 + 45 = 3,501 clocks after its input pixel.
 ``m_axis_tvalid`` is high for exactly those WIDTH x HEIGHT cycles of the frame,
 ``m_axis_tuser`` is high with pixel (0, 0) only, and ``m_axis_tlast`` with
-pixel (r, WIDTH-1) of each line. ``m_axis_tdata`` is 0 whenever
-``m_axis_tvalid`` is low. An output line is WIDTH consecutive cycles.
+pixel (r, WIDTH-1) of each line. ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` are 0 whenever ``m_axis_tvalid`` is low. An output line is WIDTH consecutive cycles.
 
 A new frame may start once the previous one has started its six flush lines.
-Pixels of the previous frame still in the 39-clock pipeline are then computed
-with the new active set. The sensor's 28 lines of vertical blanking leave far
+Pixels of the previous frame still in the pipeline keep its geometry and
+timing. From the sixth clock after the copy edge they use the new curve and
+DETAIL_GAIN, and before it either. The sensor's 28 lines of vertical blanking leave far
 more than that.
 
 Registers
@@ -346,7 +353,8 @@ until ``s_axil_bready``. The address and data may arrive in different cycles,
 and each must stay valid until its ready. Reads work alike: ``s_axil_arready``
 rises one cycle after ``s_axil_arvalid`` with no read response pending, the
 data is taken on the handshake edge, and ``s_axil_rvalid`` follows with it
-until ``s_axil_rready``.
+until ``s_axil_rready``. A response counts as pending up to and including the
+edge at which it is taken.
 
 The response is SLVERR, with no effect and read data 0, for:
 
@@ -363,8 +371,9 @@ Commit
 
 Software writes the staging registers and then sets COMMIT. At the next start
 of frame the block copies the whole staging set into the active set on the
-edge after the frame's first beat, so the frame uses it from its first pixel,
-and then clears COMMIT. While COMMIT is set,
+edge after the frame's first beat (the copy edge), so the frame uses it from
+its first pixel, and then clears COMMIT. The block clears COMMIT on the first
+``cfg_clk`` edge after the copy edge. While COMMIT is set,
 staging writes are refused, so a frame never mixes two sets. Software polls
 CONTROL until COMMIT reads 0 before it writes the next set.
 
@@ -387,7 +396,9 @@ Where requests meet
      - The clear acts once, on the second ``clk`` edge after the handshake
        edge. A flag set on the handshake edge is cleared with the others, and
        one set on the edge of the clear stays 1. Software writes 1 only to
-       flags that it has read as 1, so no new error is lost.
+       flags that it has read as 1, so a flag that software has not seen set
+       is never cleared. A clear accepted before ``cfg_rst_n`` is asserted
+       still acts.
    * - A core reset during the two-cycle COMMIT clear
      - The clear may be cut. COMMIT then stays 1, and the next start of frame
        copies the same staging set again.
@@ -404,9 +415,10 @@ Where requests meet
    * - ``cfg_rst_n`` alone in mid-frame
      - The pixel stream is not disturbed. Staging returns to reset values,
        while the active set stays until the next commit.
-   * - A start of frame during the previous frame's flush lines
-     - FRAME_ERROR. The remaining flush lines are not made and the previous
-       frame's last output lines are not sent. The new frame is exact.
+   * - A start of frame before the previous frame has started all its input
+       and flush lines
+     - FRAME_ERROR. The previous frame's remaining lines are not made and its
+       last output lines are not sent. The new frame is exact.
    * - A beat during a line's flush slots (horizontal blanking under six
        clocks)
      - Dropped, BLANK_ERROR.

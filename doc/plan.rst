@@ -83,8 +83,9 @@ SEGMENTS is a power of two from 16 to 64. It moves the size more than anything
 else and leaves the throughput alone. Trial synthesis gave 33,126 cells at 32
 segments and 37,934 at 64, against the planned 36,000, so the block is built
 with 64. At the reset values (eps = 2,560, G = 16 and the identity curve) a flat image
-gives a = 0, q = 2L and out = 2L wherever 2L is below 3,968, where the last
-knot clamps to 4,095.
+gives a = 0, q = 2L and out = 2L wherever 2L is at most 4,096 - 4,096 /
+SEGMENTS (4,032 at 64 segments). In the last segment the top knot clamps to
+4,095.
 
 Data flow and pipeline
 ----------------------
