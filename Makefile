@@ -15,7 +15,8 @@ FLOW_SETTINGS := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *=.*/\1/p' flow/settings
 export $(FLOW_SETTINGS)
 export PDK_ROOT ?= /opt/pdk
 export FLOW_DIR := flow
-export BUILD_DIR := build/birdwing_ltm
+INSTALLED_BUILD := build/birdwing_ltm
+export BUILD_DIR := $(INSTALLED_BUILD)
 export SDC_FUNC := constraints/func.sdc
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 # Long temporary paths can hang ABC.
@@ -135,5 +136,5 @@ clean-flow:
 include scripts/checks.mk
 include flow/backend.mk
 include flow/update.mk
-include flow/power.mk
+include flow/reset.mk
 include flow/ir.mk

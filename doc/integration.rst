@@ -8,12 +8,13 @@ camera SoC's top level on sky130hd. It holds the whole tone mapper, its ten
 connect and time it. The ports and their behaviour are in the Birdwing-LTM
 interface document, and the arithmetic in the plan.
 
-The views handed over are those of the kit-update build, the design taken
+The views handed over are those of the reset build. The design was taken
 onto the late kit update (met1 to met3 capacitance 12% higher, the delay
-cells, clkbuf_1, clkinv_1 and fa_1 withdrawn) by ECO. A second ECO that
-resizes clock tree cells and data buffers of that layout in place to save
-power is under way for the next release and has no build yet. Every figure
-below names the run and the build it comes from.
+cells, clkbuf_1, clkinv_1 and fa_1 withdrawn) by ECO, and a second ECO on
+that layout mends how the two resets pair (release 1.1). It rewires one
+register and one gate and moves no cell, so the abstract, pins and clock
+trees are those of the kit-update build. Every figure below names the run
+and the build it comes from.
 
 Instantiation
 -------------
@@ -40,7 +41,7 @@ open.
 The RTL has no supply ports. The layout's ``VPWR`` and ``VGND`` pins are
 joined to the top's grid in layout (see Power).
 
-The views are built by ``make views`` under ``build/birdwing_ltm_update/``
+The views are built by ``make views`` under ``build/birdwing_ltm_reset/``
 (the GDS beside them as ``6_final.gds``):
 
 .. list-table::
@@ -257,7 +258,7 @@ Pins
 
 ``pin_order.cfg`` lists the pins of each edge in order along it. The die is
 3,283.23 x 2,188.82 um, and the pins, the outline and the SRAM places are the
-same in both builds (the kit-update build's frozen and floorplan checks).
+same in every build (the frozen and floorplan checks of the ECO builds).
 
 Scan
 ----
@@ -281,9 +282,9 @@ What sign-off covered
 ---------------------
 
 Sign-off is the ``signoff`` command with ``signoff/birdwing_ltm.toml``
-(installed kit) and ``signoff/birdwing_ltm_update.toml`` (kit update), and
-``signoff/birdwing_ltm_power.toml`` for the power recovery once it has a
-build. Its
+(installed kit), ``signoff/birdwing_ltm_update.toml`` (kit update) and
+``signoff/birdwing_ltm_reset.toml`` (reset pairing, the build handed over).
+Its
 checks cover function (the bench on the RTL and on the synthesized and final
 netlists, coverage, mutants), logic (equivalence of the final netlist to the
 synthesized one and to the RTL, structure, clock-domain crossings),

@@ -69,8 +69,8 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.stamp
 # followed by another from its database, up to ECO_ROUNDS; a later round
 # that the check rejects leaves the round before it as the result. Each
 # round's reports are kept with the round's number.
-# The power build puts its own stage here (flow/power.mk).
-ifneq ($(ECO_STAGE),power)
+# The reset build puts its own stage here (flow/reset.mk).
+ifneq ($(ECO_STAGE),reset)
 $(FLOW_BUILD)/6_eco.stamp: $(FLOW_BUILD)/6_route.odb FORCE
 	@$(BACKEND_STAMP) $@ --sections Run Routing "Engineering change" Extraction -- flow/eco.tcl \
 		flow/eco_check.tcl flow/common.tcl flow/settings.mk $(SDC_FUNC) $(FLOW_BUILD)/6_route.odb

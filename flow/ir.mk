@@ -1,8 +1,8 @@
 # Static drop with the met5 straps fed only at their east and west ends, on
 # the hand-off build
 
-IR_BUILD ?= $(POWER_BUILD)
-IR_INCLUDED ?= $(POWER_SIGNOFF_CONFIG)
+IR_BUILD ?= $(RESET_BUILD)
+IR_INCLUDED ?= $(RESET_SIGNOFF_CONFIG)
 IR_OUT ?= build/ir_edge
 IR_CORES ?= 4
 IR_CONFIG := signoff/birdwing_ltm_edge_fed.toml

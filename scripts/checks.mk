@@ -45,7 +45,7 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 gate-window:
 	tb/gate_window.sh $(CHECK_BUILD)/gate_window rtl
 
-ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci ci-flow early
+ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci bench-reset ci-flow early
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
@@ -90,7 +90,7 @@ signoff-installed: gds views-installed
 	$(MAKE) signoff-installed-run
 
 # The installed design, the kit-update ECO on its final database and the
-# power recovery on that one, each with its sign-off configuration and own
+# reset pairing ECO on that one, each with its sign-off configuration and own
 # checks. The builds run one after another, and each build's checks and
 # sign-off run in the background from the moment its database exists, with
 # their output in build/logs. Everything runs, and the target fails if any
@@ -103,10 +103,10 @@ signoff:
 		beside signoff-installed-run & \
 		if $(MAKE) eco-update; then \
 			beside signoff-update-run & \
-			if $(MAKE) eco-power; then \
-				beside signoff-power-run & \
+			if $(MAKE) eco-reset; then \
+				beside signoff-reset-run & \
 			else \
-				echo eco-power >> $(SIGNOFF_LOGS)/failed; \
+				echo eco-reset >> $(SIGNOFF_LOGS)/failed; \
 			fi; \
 		else \
 			echo eco-update >> $(SIGNOFF_LOGS)/failed; \
