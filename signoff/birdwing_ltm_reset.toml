@@ -40,11 +40,14 @@ lib = "$kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 rcx = "$kit/rules/rules.openrcx.sky130A.min.calibre"
 
 # A metal change: the pairing register and its nor2 are wired anew, and no
-# cell is added, removed or moved
+# cell is added, removed or moved. The register keeps its place and clock
+# and takes the mended RTL's name, which frozen reads as one cell removed
+# and one added.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-reason = "the reset pairing ECO rewires one register and one gate of the signed-off kit-update layout"
+except = ["u_regs.cfg_reset_seen_reg", "u_regs.reset_pair_reg"]
+reason = "the reset pairing ECO rewires one register and one gate of the signed-off kit-update layout; the register u_regs.cfg_reset_seen_reg stays in place as u_regs.reset_pair_reg"
 
 [[mode]]
 name = "func"
