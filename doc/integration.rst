@@ -122,6 +122,10 @@ allowed to join the pin shapes there.
      - 173.2 mW
      - 1.19 mV (0.07%)
      - 10.3 mV (0.64%, ``ir-edge-1``)
+   * - Reset pairing, handed over (``reset-1``)
+     - 173.2 mW
+     - 1.19 mV (0.07%)
+     - 10.3 mV (0.64%, ``ir-edge-3``)
 
 Of each figure, 118.4 mW is the SRAMs' share from their typical-only model
 (80 mW of it the stated 8 mW a macro), so all of them are estimates. The
@@ -155,7 +159,7 @@ each other by the same figures.
      - 3.374 ns
      - 0.454 ns
      - 3.395 ns
-     - 0.159 ns
+     - 0.160 ns
    * - tt, 1.80 V, 25 C
      - 1.943 ns
      - 0.254 ns
@@ -167,12 +171,14 @@ each other by the same figures.
      - 1.347 ns
      - 0.072 ns
 
-These come from the own clock check on the final database of the
-kit-update ECO build (``eco-update-3``, views extracted with the updated
-kit's max, nominal and min rules), the build that is handed over. Every
-figure is within 3.5 ns of insertion and 0.6 ns of skew. The installed-kit
+These come from the own clock check on the final database of the reset
+build (``reset-1``, extracted with the updated kit's max, nominal and min
+rules), the build that is handed over. They are the kit-update build's
+(``eco-update-3``) but for ``cfg_clk`` skew at ss, 0.160 against 0.159 ns,
+since the reset ECO changes no tree cell or clock wire. Every figure is
+within 3.5 ns of insertion and 0.6 ns of skew. The installed-kit
 build read 3.279 and 3.337 ns at ss (``full-5``); the update's 12% more
-met1 to met3 capacitance adds 0.06 to 0.10 ns at ss. Sign-off reads the mean arrival at the port registers at ss as 2.968 ns (``clk``) and 3.181 ns (``cfg_clk``) on the ECO build, with 0.184 ns of port skew (sign-off ``update-3``).
+met1 to met3 capacitance adds 0.06 to 0.10 ns at ss. Sign-off reads the mean arrival at the port registers at ss as 2.968 ns (``clk``) and 3.181 ns (``cfg_clk``) on the reset build, with 0.184 ns of port skew (sign-off ``reset-1``).
 
 Port timing
 -----------
@@ -299,8 +305,8 @@ clock insertion and skew at each corner, and the view constraints read in
 plain OpenSTA.
 
 Some of it is partial. The equivalence of the final netlist to the RTL
-proves all but 222 (installed kit) and 227 (kit update) of its 21,955
-compare points, all of them registers in ``u_log``, and those rest on 64
+proves all but 222 (installed kit), 227 (kit update) and 225 (reset pairing)
+of its 21,955 compare points, all of them registers in ``u_log``, and those rest on 64
 random runs of 20,000 cycles. Both equivalence checks compare with
 ``scan_en`` at 0 only, so the scan paths are left to the own scan shift
 simulation. DRC ran the kit's deck without its density rules, so metal and
@@ -313,5 +319,7 @@ dynamic drop, or the SRAM beyond its typical-only model, and the block has not
 been timed flat inside the top.
 
 The installed-kit build passed sign-off in ``full-5`` and its release run,
-and the kit-update build, which is the one handed over, in ``update-3`` and
-its release run; the own checks passed on both (release record, README).
+and the kit-update build in ``update-3`` and its release run (release 1.0).
+The reset build, which is the one handed over, passed in ``reset-1`` and
+its release run, and the own checks passed on all three (release record,
+README).

@@ -1,14 +1,12 @@
 # ---------------------------------------------------------------------------
 # Reset pairing ECO on the kit-update layout
-#
+# ---------------------------------------------------------------------------
+
 # The RTL and bench of the released design stay as they are, so that make
 # rebuilds its databases. eco/reset_pairing.patch mends a copy of them, which
 # is synthesized again for the equivalence check, and flow/reset.tcl makes
-# the same change on the kit-update build's final database. The back-end
-# rules from the ECO on run through a make of its own, as for the kit-update
-# build, with flow/reset.tcl in the ECO's place.
-# ---------------------------------------------------------------------------
-
+# the same change on the kit-update build's final database through a make of
+# its own, as for the kit-update build.
 RESET_BUILD ?= build/birdwing_ltm_reset
 RESET_START_BUILD ?= $(UPDATE_BUILD)
 RESET_SIGNOFF_CONFIG := signoff/birdwing_ltm_reset.toml

@@ -1,11 +1,4 @@
 # Reset pairing ECO on the routed database, one session a step (RESET_STEP)
-#
-# The active parameter set is reset from a cfg_clk register of both resets,
-# so that both count as low together only when one cfg_clk edge samples them
-# low. The released netlist held cfg_rst_n alone in that register and paired
-# it with rst_n in a nor2 after it. The change moves the nor2 ahead of the
-# register: no cell is added, removed or moved, and three nets are routed
-# again.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/route_common.tcl
 set_thread_count $::env(BACKEND_THREADS)
@@ -96,6 +89,11 @@ switch $step {
 open_stage $build/6_route.odb
 set block [ord::get_db_block]
 
+# The released netlist holds cfg_rst_n alone in the pairing register and
+# pairs it with rst_n in a nor2 after it. The mended RTL samples both in the
+# register, so the nor2 moves ahead of it and no cell is added, removed or
+# moved.
+#
 # The register, its data net (cfg_rst_n) and its output net
 set register [$block findInst u_regs.cfg_reset_seen_reg]
 if {$register eq "NULL"} {

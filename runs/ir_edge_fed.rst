@@ -35,10 +35,12 @@ the last 1.6 um of the strap (``x`` 29.9 to 31.5 um and 3,251.52 to
 ``ir-edge-1`` is that run on the kit-update build's final database (the
 database of ``update-3``), 7 minutes 41 seconds on four threads. The same
 run through make (``ir-edge-2``) gave the same figures to the last digit.
-The committed configuration includes the power-recovery configuration
+The committed configuration includes the reset build's configuration
 (``make edge-sources`` writes it from ``$(IR_BUILD)/6_final.odb``), whose
-grid is the same, and ``make ir-edge`` runs it on the power build, or on
-another with ``IR_BUILD``. The generator stops on a database without a
+grid is the same, and ``make ir-edge`` runs it on the reset build, or on
+another with ``IR_BUILD``. On the reset build (``ir-edge-3``, release 1.1)
+it gave the figures of ``ir-edge-1`` again, 10.27 mV and 10.26 mV at
+173.2 mW. The generator stops on a database without a
 supply net or without a met5 strap on one (tried on the installed build's
 floorplan database, ``no supply net``).
 
@@ -107,8 +109,6 @@ Not checked
 
 - A feed at one end only. An evenly loaded strap would then drop I R / 2,
   about 39 mV (2.5%), before the SRAMs' share, so close to the 48 mV limit.
-- The power-recovery build, which has no database yet. It shares the
-  floorplan and the grid, so ``make ir-edge`` runs on it as it stands.
 - How the top's met5 meets the straps. They end 29.9 um (west) and 30.11 um
   (east) inside the die edge, under the abstract's met5 obstruction.
 - Current density, which sign-off does not judge. The largest met5 end

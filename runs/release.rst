@@ -1,5 +1,68 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of birdwing_ltm is the reset pairing ECO build
+(``build/birdwing_ltm_reset``, ``reset-1``), made on the kit-update build's
+final database with the mended RTL and bench of ``eco/reset_pairing.patch``
+(record of the reset pairing ECO). The flow that built it is committed at
+``4f2863b`` (later commits change comments and documents only). All three builds came from an empty build folder on a new
+machine, through the steps of ``make signoff`` run as separate makes in its
+order (``make gds views-installed``, ``make eco-update``, ``make
+eco-reset``), and the installed and kit-update builds came out with release
+1.0's sign-off figures (``rebuild-1``, both SIGNOFF PASS). The reset build's
+own checks passed in ``make signoff-reset-run``, whose sign-off failed on
+``frozen`` alone before the renamed register was listed. Then ``signoff run
+--record`` and ``signoff run --release`` ran on the reset build. The pending
+list holds only the power recovery's rows, which belong to the power
+configuration and are not part of this release.
+
+``signoff run signoff/birdwing_ltm_reset.toml -D build=build/birdwing_ltm_reset
+-D kit=build/kit_update -D start=build/birdwing_ltm_update -j 12 --release``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    7 of 7 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 36 s
+   PASS  crossings    2 of 2 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  parasitics   3 of 3 items passed, 102 s
+   PASS  electrical   19 of 19 items passed, 104 s
+   PASS  slack        36 of 36 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 122 s
+   PASS  antenna      1 of 1 items passed, 133 s
+   PASS  corners      17 of 17 items passed, 155 s
+   PASS  exceptions   3 of 3 items passed, 168 s
+   PASS  constrained  19 of 19 items passed, 168 s
+   PASS  clocks       16 of 16 items passed, 168 s
+   PASS  sdc          21 of 21 items passed, 171 s
+   PASS  macros       7 of 7 items passed, 187 s
+   PASS  coverage     3 of 3 items passed, 192 s
+   PASS  placement    4 of 4 items passed, 264 s
+   PASS  frozen       8 of 8 items passed, 275 s
+   PASS  gatesim      24 of 24 items passed, 367 s
+   PASS  routing      6 of 6 items passed, 374 s
+   PASS  mutants      2 of 2 items passed, 409 s
+   PASS  power        4 of 4 items passed, 503 s
+   PASS  ir           2 of 2 items passed, 572 s
+   PASS  rtl          7 of 7 items passed, 694 s
+   PASS  lvs          10 of 10 items passed, 902 s
+   PASS  drc          3 of 3 items passed, 1660 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pixels_per_clock=1 bench_latency_clocks=3501 bench_cycles=6.1347e+05 synth_cells=39291 die_area_um2=7.1864e+06 core_area_um2=6.9261e+06 cell_area_um2=5.608e+05 wire_length_um=2.9614e+06 power_mw=173.16 period_ns=12.86 setup_slack_ns=0.078892 hold_slack_ns=0.038749 timed_endpoints=28750 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS birdwing_ltm_reset: 31 passed; not applicable: rebuilt, levels, faults
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of birdwing_ltm is the kit-update ECO build, with the
 installed-kit build it was made from. Each build went through ``signoff
@@ -15,7 +78,7 @@ target, and no single ``make signoff`` from an empty build folder was run
 for this release. The pending list was empty for both.
 
 Installed kit
--------------
+~~~~~~~~~~~~~
 
 ``signoff run signoff/birdwing_ltm.toml -j 8 --release`` on full-5's
 database, after its run of record:
@@ -60,7 +123,7 @@ database, after its run of record:
    SIGNOFF PASS birdwing_ltm: 31 passed; not applicable: frozen, rebuilt, levels
 
 Kit update
-----------
+~~~~~~~~~~
 
 ``signoff run signoff/birdwing_ltm_update.toml -D build=build/birdwing_ltm_update
 -D kit=build/kit_update -D installed=build/birdwing_ltm -j 8 --release`` on
@@ -106,7 +169,7 @@ update-3's database, after its run of record:
    SIGNOFF PASS birdwing_ltm_update: 31 passed; not applicable: rebuilt, levels, faults
 
 Own checks
-----------
+~~~~~~~~~~
 
 Run by make on each final database beside sign-off, all passed. Installed
 kit: floorplan and scan check and its fault, clock check and its fault,

@@ -14,6 +14,21 @@ birdwing_ltm,setup_slack_ns,0.294095
 birdwing_ltm,synth_cells,39532
 birdwing_ltm,timed_endpoints,28750
 birdwing_ltm,wire_length_um,2.96089e+06
+birdwing_ltm_reset,bench_cycles,613472
+birdwing_ltm_reset,bench_latency_clocks,3501
+birdwing_ltm_reset,bench_pixels_per_clock,1
+birdwing_ltm_reset,cell_area_um2,560798
+birdwing_ltm_reset,core_area_um2,6.92606e+06
+birdwing_ltm_reset,die_area_um2,7.1864e+06
+birdwing_ltm_reset,excepted_endpoints,0
+birdwing_ltm_reset,exceptions,2
+birdwing_ltm_reset,hold_slack_ns,0.038749
+birdwing_ltm_reset,period_ns,12.86
+birdwing_ltm_reset,power_mw,173.158
+birdwing_ltm_reset,setup_slack_ns,0.078892
+birdwing_ltm_reset,synth_cells,39291
+birdwing_ltm_reset,timed_endpoints,28750
+birdwing_ltm_reset,wire_length_um,2.96141e+06
 birdwing_ltm_update,bench_cycles,613472
 birdwing_ltm_update,bench_latency_clocks,3501
 birdwing_ltm_update,bench_pixels_per_clock,1

@@ -678,3 +678,63 @@ wires before routing. A dash means the stage does not give the figure.
      - 0
      - rejected on the typical clock slew floor only (0.131 against 0.129 ns); latest sink 3.401 ns, skew 0.516 ns
      - power_recovery
+   * - rebuild-1
+     - b742989
+     - make gds views-installed and make eco-update from an empty build folder on a new machine, with both sign-offs
+     - +0.294 (installed), +0.078 (kit update)
+     - 0
+     - +0.038, +0.039 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS for both, every figure as full-5 and update-3
+     - reset_pairing
+   * - reset-dev
+     - 4f2863b
+     - reset pairing stage on the installed build's routed database (trial)
+     - +0.314 (own extraction)
+     - -
+     - +0.045 (ff)
+     - -
+     - 0
+     - three nets rerouted, 78 start antenna nets repaired in its rounds
+     - reset_pairing
+   * - reset-1
+     - 4f2863b
+     - make eco-reset on rebuild-1's kit-update database, own checks, sign-off
+     - +0.047 (own extraction)
+     - 0
+     - +0.052 (ff, own extraction)
+     - -
+     - 0 router, 0 antenna
+     - own checks pass; first sign-off failed frozen on the renamed register only
+     - reset_pairing
+   * - reset-1 record
+     - 0a3f45e
+     - signoff run --record on reset-1's database, frozen with the renamed register listed
+     - +0.079
+     - 0
+     - +0.280 (ss), +0.039 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 30 checks with frozen (placement, clock tree, base layers kept)
+     - reset_pairing
+   * - reset-1 release
+     - 0a3f45e
+     - signoff run --release on reset-1's database
+     - +0.079
+     - 0
+     - +0.039 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 31 checks, figures as recorded
+     - release
+   * - ir-edge-3
+     - 0a3f45e
+     - sign-off power and ir on reset-1's database, straps fed at both ends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 173.2 mW, drop 10.27 mV (VPWR), 10.26 mV (VGND)
+     - ir_edge_fed
