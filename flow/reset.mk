@@ -80,8 +80,9 @@ ifeq ($(abspath $(FLOW_BUILD)),$(abspath $(INSTALLED_BUILD)))
 views: eco-reset
 endif
 
-# The mended bench on the mended RTL, as CI runs it on the released RTL
-bench-reset: reset-source
+# The mended bench on the mended RTL, as CI runs it on the released RTL.
+# The configuration's corners name the updated kit's Liberty.
+bench-reset: reset-source $(UPDATE_FILES)
 	signoff run $(RESET_SIGNOFF_CONFIG) --only lock,design,bench \
 		--out build/signoff/ci_reset -j $(SIGNOFF_CORES)
 
