@@ -207,4 +207,4 @@ also writes `runs/signoff.csv`. From an empty build folder the three builds
 took 2 h 10 min on this machine (`rebuild-1`, `reset-1`), and the reset
 build's own checks and sign-off about 50 minutes more.
 
-CI's run of `make ci` on a clean clone with an empty HOME took about 10 minutes on this machine, beside a sign-off run (commit `f19953e`).
+CI's run of `make ci` on a clean clone with an empty HOME took about 8 minutes on this machine (commit `d1927d7`).
