@@ -304,8 +304,10 @@ stopped in its second round's guard before the tolerance existed, and
 ``power-6b`` and ``power-6c`` are the later rounds run by hand. The next
 step is one make of the stage from its start, which should repeat these
 rounds and end with the third,
-then fill, stream, views, the own checks and sign-off of the power build,
-and the clean ``make signoff`` of all three builds for release 1.1. Each
+then fill, stream, views, the own checks and sign-off of the power build.
+Release 1.1 is the reset pairing ECO instead, and the power stage left the
+build with it: it runs at ``b742989``, and would start from the reset build
+once it comes back. Each
 round costs about 35 minutes on eight threads (sizing 9, routing with three
 antenna rounds 20 to 25, check 5), so three rounds take close to two hours
 of the clean run. What the rounds leave out costs power: 58 cells, nearly
