@@ -38,7 +38,7 @@ resets, and the bench's reset_min run pairs the two resets at their minimum leng
              epsilon <= EPSILON_RESET;
 --- a/tb/birdwing_ltm_tb.sv
 +++ b/tb/birdwing_ltm_tb.sv
-@@ -769,7 +769,8 @@
+@@ -771,7 +771,8 @@
    function automatic void model_clk(longint n, bit rstp, bit rstc, bit cfg_edge,
                                      bit v, logic [19:0] d, bit u, bit l, int tag);
      if (!rstp) begin
@@ -48,7 +48,7 @@ resets, and the bench's reset_min run pairs the two resets at their minimum leng
        core_reset(n);
        return;
      end
-@@ -2106,6 +2107,45 @@
+@@ -2111,6 +2112,45 @@
        commit_config(C_DEFAULT, 16, 16);
        void'(sched_frame(I_TEX, 0, 22));
      end

@@ -2,6 +2,7 @@
 """Writes the Birdwing-LTM test frames, configurations and expected outputs."""
 
 import argparse
+import contextlib
 import filecmp
 import os
 import re
@@ -39,6 +40,7 @@ EXPECTED = [
     ("tex512x16", "strong"),
     ("tex16x512", "default"),
     ("tex16x512", "scene"),
+    ("logedge", "default"),
 ]
 
 
@@ -142,6 +144,98 @@ def long_texture(length, seed):
     return linear_from_level(level)
 
 
+# log table faults
+@contextlib.contextmanager
+def log_table(table):
+    saved = ltm_model.LOG_TABLE
+    ltm_model.LOG_TABLE = table
+    try:
+        yield
+    finally:
+        ltm_model.LOG_TABLE = saved
+
+
+# Entry 0 is not lowered, since the table holds no value below 0.
+def table_faults():
+    faults = []
+    for entry, value in enumerate(ltm_model.LOG_TABLE):
+        for change in (1, -1):
+            if value + change >= 0:
+                table = list(ltm_model.LOG_TABLE)
+                table[entry] = value + change
+                faults.append((entry, change, table))
+    return faults
+
+
+def luma_changes(pixels, faults):
+    luma = ltm_model.log_luminance_array(pixels)
+    changes = []
+    for _, _, table in faults:
+        with log_table(table):
+            changes.append(ltm_model.log_luminance_array(pixels) != luma)
+    return np.array(changes)
+
+
+def edge_pixels():
+    pixels = np.arange(ltm_model.MAX_PIXEL + 1, dtype=np.int64)
+    luma = ltm_model.log_luminance_array(pixels)
+    with log_table([value + 1 for value in ltm_model.LOG_TABLE]):
+        up = ltm_model.log_luminance_array(pixels)
+    with log_table([value - 1 for value in ltm_model.LOG_TABLE]):
+        down = ltm_model.log_luminance_array(pixels)
+    return pixels[(up != luma) | (down != luma)]
+
+
+# One entry one off moves the 21-bit log value of a pixel by one LSB at most,
+# and every entry one off moves all of them by one, so the pixels at a luma
+# rounding edge are the only ones that can show a table fault. We pick them
+# greedily until every fault is seen by one pixel, then by two, and so on
+# until the frame is full.
+def logedge(size=16):
+    faults = table_faults()
+    edge = edge_pixels()
+    seen = luma_changes(edge, faults)
+    reach = seen.sum(axis=1)
+    count = np.zeros(len(faults), dtype=np.int64)
+    free = np.ones(len(edge), dtype=bool)
+    chosen = []
+    level = 1
+    while len(chosen) < size * size:
+        short = count < np.minimum(level, reach)
+        if not short.any():
+            level += 1
+            continue
+        score = seen[short].sum(axis=0) * free
+        best = int(np.argmax(score))
+        chosen.append(best)
+        free[best] = False
+        count += seen[:, best]
+    return np.sort(edge[chosen]).reshape(size, size)
+
+
+# Faults that no pixel shows, the fewest pixels of the frame that show each
+# of the others, and the others that the frame's output does not show
+def logedge_coverage(frame, config):
+    faults = table_faults()
+    reach = luma_changes(edge_pixels(), faults).any(axis=1)
+    in_frame = luma_changes(frame.ravel(), faults).sum(axis=1)
+
+    eps, gain, knots, _ = config
+    height, width = frame.shape
+    out = ltm_model.tone_map(frame, width, height, eps, gain, knots)
+    hidden = []
+    for (entry, change, table), reached in zip(faults, reach):
+        with log_table(table):
+            if reached and np.array_equal(ltm_model.tone_map(frame, width, height, eps, gain, knots), out):
+                hidden.append((entry, change))
+    out_of_reach = [(entry, change) for (entry, change, _), reached in zip(faults, reach) if not reached]
+    return out_of_reach, int(in_frame[reach].min()), hidden
+
+
+def fault_names(faults):
+    return ", ".join("entry %d %s" % (entry, "up" if change > 0 else "down") for entry, change in faults)
+
+
 IMAGES = {
     "scene512": (scene512, "synthetic welding scene, arc clipped at full scale, dark corners at 0"),
     "tex16": (tex16, "log-uniform random texture over the whole range, with 0 and full scale"),
@@ -152,6 +246,7 @@ IMAGES = {
     "zero16": (lambda: np.zeros((16, 16), dtype=np.int64), "every pixel 0"),
     "tex512x16": (lambda: long_texture(512, 5).T.copy(), "texture with contrast rising to the middle column"),
     "tex16x512": (lambda: long_texture(512, 6), "texture with contrast rising to the middle line"),
+    "logedge": (logedge, "pixels at the rounding edges of the log luminance, ascending row by row"),
 }
 
 
@@ -194,7 +289,7 @@ def write_lines(path, values, digits):
         handle.write("".join("%0*x\n" % (digits, value) for value in values))
 
 
-def write_readme(path, segments, frames, settings):
+def write_readme(path, segments, frames, settings, coverage):
     lines = [
         "Test cases",
         "==========",
@@ -255,6 +350,26 @@ def write_readme(path, segments, frames, settings):
     for image, config in EXPECTED:
         height, width = frames[image].shape
         lines += ["   * - %s__%s.exp.hex" % (image, config), "     - %d x %d" % (width, height)]
+
+    out_of_reach, fewest, _ = coverage
+    lines += [
+        "",
+        "Log table faults",
+        "----------------",
+        "",
+        "The log luminance is 3277 v / 2^21 rounded down, where the 21-bit log value v",
+        "comes from the 65-entry log table. An entry one LSB up or down moves v by one",
+        "at most, so the luma changes only for a pixel whose v sits at a rounding edge.",
+        "``logedge`` holds such pixels, chosen so that every entry one up and every",
+        "entry one down changes the luma of at least %d of them and the output of" % fewest,
+        "``logedge__default.exp.hex``. Entry 0 is not lowered, since the table holds",
+        "no value below 0.",
+        "",
+    ]
+    if out_of_reach:
+        lines.append("No 20-bit pixel shows these faults: %s." % fault_names(out_of_reach))
+    else:
+        lines.append("For every entry, one up and one down, some 20-bit pixel shows the change.")
     with open(path, "w", newline="\n") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -280,7 +395,10 @@ def generate(folder):
         out = ltm_model.tone_map(frame, width, height, eps, gain, knots)
         write_lines(os.path.join(folder, "%s__%s.exp.hex" % (image, config)), out.ravel(), 3)
 
-    write_readme(os.path.join(folder, "README.rst"), segments, frames, settings)
+    coverage = logedge_coverage(frames["logedge"], settings["default"])
+    if coverage[2]:
+        sys.exit("make_cases: logedge__default does not show %s" % fault_names(coverage[2]))
+    write_readme(os.path.join(folder, "README.rst"), segments, frames, settings, coverage)
 
 
 def check(folder):

@@ -7,7 +7,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 CHECK_BUILD := build/checks
 
-.PHONY: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci early ci
+.PHONY: model-check model-check-fault xcheck-rtl xcheck-fault log-unit log-unit-fault gate-window bench-ci early ci
 
 # Reference model self-test, and the generated cases against a fresh run
 model-check:
@@ -29,6 +29,24 @@ xcheck-fault:
 		echo "reset check passed without a reset"; exit 1; \
 	fi
 
+# Every pixel through the log unit against the model, on the RTL and on a
+# copy with one table entry one LSB high, where it must fail
+log-unit:
+	tb/log_unit.sh $(CHECK_BUILD)/log_unit rtl
+
+log-unit-fault:
+	rm -rf $(CHECK_BUILD)/log_unit_fault
+	mkdir -p $(CHECK_BUILD)/log_unit_fault
+	cp -r rtl $(CHECK_BUILD)/log_unit_fault/rtl
+	patch -p1 -d $(CHECK_BUILD)/log_unit_fault --forward --no-backup-if-mismatch --fuzz=0 \
+		-i $(CURDIR)/tests/faults/log_table_entry.patch
+	if tb/log_unit.sh $(CHECK_BUILD)/log_unit_fault $(CHECK_BUILD)/log_unit_fault/rtl \
+		> $(CHECK_BUILD)/log_unit_fault/run.log 2>&1; then \
+		echo "log unit bench passed a faulty log table"; exit 1; \
+	fi
+	grep "^MISMATCH" $(CHECK_BUILD)/log_unit_fault/run.log | head -n 3
+	grep -q "^BENCH FAIL [0-9]* mismatches" $(CHECK_BUILD)/log_unit_fault/run.log
+
 # Lock, design, bench, coverage and mutants in sign-off
 bench-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -45,7 +63,8 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 gate-window:
 	tb/gate_window.sh $(CHECK_BUILD)/gate_window rtl
 
-ci: model-check model-check-fault xcheck-rtl xcheck-fault gate-window bench-ci bench-reset ci-flow early
+ci: model-check model-check-fault xcheck-rtl xcheck-fault log-unit log-unit-fault gate-window bench-ci \
+	bench-reset ci-flow early
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout

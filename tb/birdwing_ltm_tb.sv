@@ -22,9 +22,9 @@ module birdwing_ltm_tb;
   localparam int FRAME_ERROR = 4;
 
   // images and parameter sets of tests/cases
-  localparam int N_IMG = 9;
+  localparam int N_IMG = 10;
   localparam int I_SCENE = 0, I_TEX = 1, I_RAMP = 2, I_EDGE = 3, I_FLAT = 4, I_FULL = 5, I_ZERO = 6;
-  localparam int I_WIDE = 7, I_TALL = 8;
+  localparam int I_WIDE = 7, I_TALL = 8, I_LOGEDGE = 9;
   localparam int N_CFG = 5;
   localparam int C_DEFAULT = 0, C_STRONG = 1, C_MAXEPS = 2, C_DARK = 3, C_SCENE = 4;
 
@@ -262,6 +262,7 @@ module birdwing_ltm_tb;
       I_FULL:  return "full16";
       I_ZERO:  return "zero16";
       I_WIDE:  return "tex512x16";
+      I_LOGEDGE: return "logedge";
       default: return "tex16x512";
     endcase
   endfunction
@@ -303,6 +304,7 @@ module birdwing_ltm_tb;
       I_FULL:  return c == C_DEFAULT || c == C_STRONG;
       I_ZERO:  return c == C_DEFAULT || c == C_MAXEPS;
       I_WIDE:  return c == C_STRONG;
+      I_LOGEDGE: return c == C_DEFAULT;
       default: return c == C_DEFAULT || c == C_SCENE;
     endcase
   endfunction
@@ -413,7 +415,7 @@ module birdwing_ltm_tb;
   function automatic int run_images(string name);
     case (name)
       "workload":  return 1 << I_SCENE;
-      "small":     return (1 << I_TEX) | (1 << I_FLAT) | (1 << I_FULL) | (1 << I_ZERO);
+      "small":     return (1 << I_TEX) | (1 << I_FLAT) | (1 << I_FULL) | (1 << I_ZERO) | (1 << I_LOGEDGE);
       "shapes":    return (1 << I_RAMP) | (1 << I_EDGE) | (1 << I_WIDE) | (1 << I_TALL);
       "gating":    return (1 << I_EDGE) | (1 << I_TEX) | (1 << I_FLAT);
       "reset_min": return (1 << I_TEX) | (1 << I_SCENE);
@@ -1589,6 +1591,9 @@ module birdwing_ltm_tb;
     void'(sched_frame(I_ZERO, 0, 22, 3));
     void'(sched_frame(I_TEX, 1, 30));
     void'(sched_frame(I_FULL, 1, 22));
+    // pixels at the luma rounding edges, where one log table entry one off shows
+    void'(sched_frame(I_LOGEDGE, 0, 22));
+    void'(sched_frame(I_LOGEDGE, 1, 22));
     commit_config(C_STRONG, 16, 16);
     void'(sched_frame(I_TEX, 0, 22));
     void'(sched_frame(I_FULL, 0, 22));

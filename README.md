@@ -127,9 +127,9 @@ model and are estimates.
 | `doc/design_review.rst` | Findings of the plan review and the test or run for each |
 | `rtl/` | Verilog, one module per file |
 | `model/` | Reference model, its self-test, and the generator of `tests/cases/` |
-| `tb/` | Self-checking top-level testbench, twelve runs (release 1.0's) |
+| `tb/` | Self-checking top-level testbench, twelve runs (release 1.0's, with the `logedge` frames added to `small`), the clock-gate window bench and the log unit bench |
 | `eco/` | The reset pairing patch of the RTL and bench, applied to a copy by make |
-| `tests/` | Generated test cases, four-state reset bench, scan shift bench |
+| `tests/` | Generated test cases, fault patches, four-state reset bench, scan shift bench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | Own checks: floorplan and scan, reset, scan shift, clocks |
@@ -148,8 +148,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model self-test, the four-state reset check, the clock-gate
-window bench on the RTL, `signoff run
+It runs the model self-test, the four-state reset check, the log unit bench
+(every pixel value against the model, on the RTL and on a copy with one log
+table entry one LSB high, where it must fail), the clock-gate window bench on
+the RTL, `signoff run
 signoff/birdwing_ltm.toml --only lock,design,bench,coverage,mutants`, the
 mended bench on the mended RTL (`signoff run signoff/birdwing_ltm_reset.toml
 --only lock,design,bench`), the flow
