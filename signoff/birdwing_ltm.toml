@@ -67,3 +67,10 @@ name = "gate_open_in_blanking"
 patch = "tests/faults/gate_open_in_blanking.patch"
 command = "tb/gate_window.sh build/checks/gate_window_fault rtl"
 says = "pass 2 enable 1 after edge"
+
+# The log unit bench must fail with one log table entry one LSB high
+[[fault]]
+name = "log_table_entry"
+patch = "tests/faults/log_table_entry.patch"
+command = "tb/log_unit.sh build/checks/log_unit_signoff_fault rtl"
+says = "BENCH FAIL"
