@@ -39,7 +39,7 @@ endif
 .PHONY: reset-source eco-reset signoff-reset signoff-reset-run bench-reset check-clocks-reset \
 	check-clocks-fault-reset check-floorplan-reset check-floorplan-start-fault-reset \
 	check-withdrawn-reset check-withdrawn-fault-reset check-views-reset check-views-fault-reset \
-	scan-shift-reset xcheck-final-reset gate-window-final-reset
+	scan-shift-reset xcheck-final-reset gate-window-final-reset check-antenna-reset
 
 # Only the first make has these rules, since in the reset build's own make
 # the two folders are one.
@@ -118,10 +118,14 @@ check-views-fault-reset:
 scan-shift-reset xcheck-final-reset gate-window-final-reset:
 	$(MAKE) $(RESET_ARGS) CHECK_BUILD=$(RESET_BUILD)/checks $(@:-reset=)
 
+# Antenna ratios on the reset build's GDS
+check-antenna-reset:
+	$(MAKE) $(RESET_ARGS) check-antenna
+
 RESET_CHECKS := check-clocks-reset check-clocks-fault-reset check-floorplan-reset \
 	check-floorplan-start-fault-reset check-withdrawn-reset check-withdrawn-fault-reset \
 	check-views-reset check-views-fault-reset scan-shift-reset xcheck-final-reset \
-	gate-window-final-reset
+	gate-window-final-reset check-antenna-reset
 
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.

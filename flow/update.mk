@@ -97,7 +97,8 @@ UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BU
 .PHONY: eco-update signoff-update signoff-update-run check-clocks-update check-clocks-fault-update \
 	check-views-update check-views-fault-update \
 	check-floorplan-update check-floorplan-start-fault-update check-withdrawn-update \
-	check-withdrawn-fault-update scan-shift-update xcheck-final-update gate-window-final-update
+	check-withdrawn-fault-update scan-shift-update xcheck-final-update gate-window-final-update \
+	check-antenna-update
 
 # Only the first make has these rules, since in the ECO build's own make
 # the two folders are one.
@@ -157,12 +158,16 @@ check-withdrawn-fault-update:
 scan-shift-update xcheck-final-update gate-window-final-update:
 	$(MAKE) $(UPDATE_ARGS) CHECK_BUILD=$(UPDATE_BUILD)/checks $(@:-update=)
 
+# Antenna ratios on the ECO build's GDS, by the updated technology LEF
+check-antenna-update:
+	$(MAKE) $(UPDATE_ARGS) check-antenna
+
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
 UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-views-update \
 	check-views-fault-update check-floorplan-update check-floorplan-start-fault-update \
 	check-withdrawn-update check-withdrawn-fault-update scan-shift-update xcheck-final-update \
-	gate-window-final-update
+	gate-window-final-update check-antenna-update
 
 signoff-update-run:
 	@failed=""; \

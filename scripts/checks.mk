@@ -63,12 +63,14 @@ early: $(FLOW_BUILD)/4_1_global_place.odb
 gate-window:
 	tb/gate_window.sh $(CHECK_BUILD)/gate_window rtl
 
-ci: model-check model-check-fault xcheck-rtl xcheck-fault log-unit log-unit-fault gate-window bench-ci \
-	bench-reset ci-flow early
+ci: model-check model-check-fault xcheck-rtl xcheck-fault log-unit log-unit-fault gate-window \
+	check-antenna-fault bench-ci bench-reset ci-flow early
 
 # Full sign-off: every stage to GDS and the views, the sign-off command, and
 # the own checks on the final netlist and layout
-.PHONY: signoff signoff-installed signoff-installed-run scan-shift scan-shift-fault xcheck-final gate-window-final
+.PHONY: signoff signoff-installed signoff-installed-run scan-shift scan-shift-fault xcheck-final gate-window-final \
+	check-antenna check-antenna-fault
+ANTENNA_CHECK_THREADS ?= 4
 scan-shift: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/scan_shift.sh $(CHECK_BUILD)/scan_shift $(FLOW_BUILD)/views/$(SYNTH_TOP).v \
 		$(FLOW_BUILD)/4_1_scan_chains.rpt
@@ -90,10 +92,27 @@ gate-window-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 xcheck-final: $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 	scripts/reset_xcheck.sh $(CHECK_BUILD)/xcheck_final $(FLOW_BUILD)/views/$(SYNTH_TOP).v
 
+# Antenna ratios on the final GDS. check_antennas sees the routed wires and
+# the LEF's pin areas only, so this check also counts the metal, gates and
+# diffusion inside the cells and SRAM layouts.
+check-antenna: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/check_antenna.py --gds $(FLOW_BUILD)/6_final.gds --top $(SYNTH_TOP) \
+		--def $(FLOW_BUILD)/6_final.def --lyt $(KIT_BUILD)/$(notdir $(KLAYOUT_TECH_SOURCE)) \
+		--tech-lef $(TECH_LEF) --report $(FLOW_BUILD)/6_final_antenna.rpt --threads $(ANTENNA_CHECK_THREADS)
+
+# The check must fail on a gate under 400 um of met4 with no diffusion
+check-antenna-fault:
+	$(PYTHON_EXE) scripts/antenna_fault.py --out $(CHECK_BUILD)/antenna_fault/fault.gds
+	if $(PYTHON_EXE) scripts/check_antenna.py --gds $(CHECK_BUILD)/antenna_fault/fault.gds \
+		--top antenna_fault --tech-lef $(TECH_LEF) --report $(CHECK_BUILD)/antenna_fault/report.txt; then \
+		echo "check_antenna passed a gate under a long met4 wire"; exit 1; \
+	fi
+	grep "^met4 .* no diffusion" $(CHECK_BUILD)/antenna_fault/report.txt
+
 # Every own check and the sign-off command run, even after a failure, and
 # the target fails at the end if any of them did.
 OWN_CHECKS := check-clocks check-clocks-fault check-views check-views-fault scan-shift scan-shift-fault \
-	xcheck-final xcheck-fault gate-window-final
+	xcheck-final xcheck-fault gate-window-final check-antenna check-antenna-fault
 
 signoff-installed-run:
 	@failed=""; \
