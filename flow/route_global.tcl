@@ -13,6 +13,17 @@ repair_setup
 
 set block [ord::get_db_block]
 
+# The kit's LEF gives the diode's pin a gate area as large as its diffusion
+# (0.4347 um2). check_antennas adds it to the gates of the net, which hid
+# long nets with one diode at a quarter of their real ratio. The diode has
+# no gate, so its pin keeps the diffusion and loses the gate area here, in
+# the database that every later stage and build reads.
+foreach mterm [[[ord::get_db] findMaster $::env(ANTENNA_DIODE)] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+        $mterm createDefaultAntennaModel
+    }
+}
+
 proc legalize {report} {
     set_placement_padding -global -left 0 -right 0
     set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
