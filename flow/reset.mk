@@ -127,15 +127,16 @@ RESET_CHECKS := check-clocks-reset check-clocks-fault-reset check-floorplan-rese
 	check-views-reset check-views-fault-reset scan-shift-reset xcheck-final-reset \
 	gate-window-final-reset check-antenna-reset
 
-# Every own check and the sign-off command run, even after a failure, and
-# the target fails at the end if any of them did.
+# Every own check and the sign-off command run, side by side and even after
+# a failure, and the target fails at the end if any of them did.
 signoff-reset-run:
 	@failed=""; \
+	signoff run $(RESET_SIGNOFF_CONFIG) -D build=$(RESET_BUILD) -D kit=$(KIT_UPDATE) \
+		-D start=$(RESET_START_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) & signoff=$$!; \
 	for check in $(RESET_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(RESET_SIGNOFF_CONFIG) -D build=$(RESET_BUILD) -D kit=$(KIT_UPDATE) \
-		-D start=$(RESET_START_BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$signoff || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF-RESET TARGET FAILED:$$failed"; exit 1; fi
 
 signoff-reset: eco-reset

@@ -162,8 +162,8 @@ scan-shift-update xcheck-final-update gate-window-final-update:
 check-antenna-update:
 	$(MAKE) $(UPDATE_ARGS) check-antenna
 
-# Every own check and the sign-off command run, even after a failure, and
-# the target fails at the end if any of them did.
+# Every own check and the sign-off command run, side by side and even after
+# a failure, and the target fails at the end if any of them did.
 UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-views-update \
 	check-views-fault-update check-floorplan-update check-floorplan-start-fault-update \
 	check-withdrawn-update check-withdrawn-fault-update scan-shift-update xcheck-final-update \
@@ -171,11 +171,12 @@ UPDATE_CHECKS := check-clocks-update check-clocks-fault-update check-views-updat
 
 signoff-update-run:
 	@failed=""; \
+	signoff run $(UPDATE_SIGNOFF_CONFIG) -D build=$(UPDATE_BUILD) -D kit=$(KIT_UPDATE) -D installed=$(UPDATE_INSTALLED) \
+		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) & signoff=$$!; \
 	for check in $(UPDATE_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(UPDATE_SIGNOFF_CONFIG) -D build=$(UPDATE_BUILD) -D kit=$(KIT_UPDATE) -D installed=$(UPDATE_INSTALLED) \
-		-j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$signoff || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF-UPDATE TARGET FAILED:$$failed"; exit 1; fi
 
 signoff-update: eco-update

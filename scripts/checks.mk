@@ -109,19 +109,20 @@ check-antenna-fault:
 	fi
 	grep "^met4 .* no diffusion" $(CHECK_BUILD)/antenna_fault/report.txt
 
-# Every own check and the sign-off command run, even after a failure, and
-# the target fails at the end if any of them did.
+# Every own check and the sign-off command run, side by side and even after
+# a failure, and the target fails at the end if any of them did.
 OWN_CHECKS := check-clocks check-clocks-fault check-views check-views-fault scan-shift scan-shift-fault \
 	xcheck-final xcheck-fault gate-window-final check-antenna check-antenna-fault
 
 signoff-installed-run:
 	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) & signoff=$$!; \
 	$(MAKE) check-floorplan check-floorplan-fault CHECK_DB=$(FLOW_BUILD)/6_final.odb \
 		|| failed="$$failed check-floorplan"; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	wait $$signoff || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF-INSTALLED TARGET FAILED:$$failed"; exit 1; fi
 
 signoff-installed: gds views-installed
