@@ -738,3 +738,53 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - 173.2 mW, drop 10.27 mV (VPWR), 10.26 mV (VGND)
      - ir_edge_fed
+   * - rebuild-2
+     - 0999549
+     - make route from an empty build folder (release 1.1's flow), routed database streamed to GDS for the own antenna check
+     - -
+     - -
+     - -
+     - 0
+     - 0 router violations, 78 antenna nets left for the ECO
+     - 4,371 diodes; GDS check finds the seven nets of release 1.1 over the antenna ratio
+     - antenna_repair
+   * - full-6
+     - 103fb88
+     - installed build with the diode's gate area taken out before antenna repair: route, ECO in two rounds, finish, views
+     - +0.046 (own extraction)
+     - 0
+     - +0.045 (ff, own extraction)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 7,600 diodes, 50.2% final
+     - antenna_repair
+   * - full-6 record
+     - 5edfa8b
+     - make signoff-installed-run on full-6: own checks with the GDS antenna check, signoff run --record
+     - +0.046
+     - 0
+     - +0.047 (ff)
+     - -
+     - 0 DRC, LVS clean, GDS antenna check 0 violations
+     - SIGNOFF PASS, 30 checks, 172.07 mW
+     - antenna_repair
+   * - update-4a
+     - 5edfa8b
+     - kit-update ECO on full-6, detour buffer buf_8 at the loads
+     - -0.137 (own extraction, round 1)
+     - -0.137
+     - +0.051 (ff)
+     - -
+     - -
+     - round 1 rejected by the stage's check: slew worst -0.095 to -0.222 ns
+     - antenna_repair
+   * - update-4b
+     - 087d76a
+     - kit-update ECO on full-6, detour buffer buf_4 at the loads
+     - -0.128 (own extraction, round 1)
+     - -0.128
+     - +0.051 (ff)
+     - -
+     - -
+     - round 1 passed its check; round 2 stopped with RSZ-0074 in repair_timing
+     - antenna_repair

@@ -12,64 +12,65 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 1.1, the reset pairing ECO on the kit-update layout (`reset-1`: SIGNOFF PASS, 31 checks, run of record and release run).** Release 1.0 (`full-5`, `update-3`, commit `e82d8ec`) judged a
-core reset next to a configuration reset against a `cfg_clk` sample of
-`cfg_rst_n` one or two `clk` edges old, so two resets that met on no
-`cfg_clk` edge could throw away the committed parameter set, and a real pair
-could keep it. Release 1.1 takes both resets in one `cfg_clk` register and
-resets the active set from it alone (`runs/reset_pairing.rst`).
+The picture shows release 1.1's kit-update layout.
 
-The change is an ECO on release 1.0's layout. The RTL and bench of release
-1.0 stay in `rtl/` and `tb/`, so that make rebuilds its databases, and
-`eco/reset_pairing.patch` mends a copy of them under the reset build. The
-ECO (`flow/reset.tcl`, `make eco-reset`) rewires one register and one gate of
-the kit-update build's final database, adds, removes and moves no cell, and
-routes three nets again. The reset build (`build/birdwing_ltm_reset/`) is
-the one handed over. Its own checks pass, and `signoff run --record` and
-then `signoff run --release` on it end in SIGNOFF PASS (`runs/release.rst`).
-The picture above is the kit-update build's routed layout, which the reset
-ECO changes by three nets.
+**Status: release 1.1 is the last release, and its GDS breaks the antenna rule on six nets (seven in the installed build). This commit's flow repairs antennas by the real ratios: its installed build (`full-6`) passes sign-off (SIGNOFF PASS, 30 checks) and the own antenna check on its GDS (0 violations), but the kit-update ECO on it fails in its second round (`update-4b`), so the kit-update and reset builds of this flow do not exist yet.** Release 1.1 passed
+sign-off's `antenna` check while its GDS had nets over the ratio. The kit's
+LEF gives the antenna diode a gate area besides its diffusion, and
+`check_antennas` added it to the gates of each net, so one diode hid a long
+wire. The route stage now takes that gate area out of the database before
+its antenna repair, and an own check measures the ratios on each build's
+final GDS with the layouts of the cells and SRAMs in it (record of the
+antenna ratios on the GDS). The log table now has a test of its own:
+every pixel value through the log unit against the model, and a frame in
+the bench whose pixels sit on the luma rounding edges, so that any table
+entry one LSB off fails at the ports.
 
-Release 1.0 builds from commit `e82d8ec` with `make signoff` in a clean
-checkout (installed build, then the kit-update ECO on its final database).
-In this release `make signoff` builds the installed design, the kit-update
-ECO and the reset ECO in turn, and the first two come out as release 1.0's
-(`rebuild-1`, record of the reset pairing ECO). The power recovery on the kit-update layout
+Release 1.1 (`full-5`, `update-3`, `reset-1`, flow at `4f2863b`) resets the
+active set from one `cfg_clk` register of both resets
+(`runs/reset_pairing.rst`). That change is an ECO on the kit-update build's
+final database: the RTL of release 1.0 stays in `rtl/`, and
+`eco/reset_pairing.patch` mends a copy of the RTL and bench under the reset
+build (`build/birdwing_ltm_reset/`), which is the build to hand over once
+it is made again on `full-6`.
+
+`make signoff` builds the installed design, the kit-update ECO and the reset
+ECO in turn, each with its own checks and `signoff run`; on this commit it
+stops at the kit-update ECO. The power recovery on the kit-update layout
 (`flow/power.tcl`, `flow/power_route.tcl`, `flow/power_check.tcl`,
-`flow/power.mk`) is not part of this release and is outside the build: its
+`flow/power.mk`) is not part of any release and is outside the build: its
 stage runs at commit `b742989` with `make eco-power`, and its record is
 `runs/power_recovery.rst`.
 
 ## Targets and results
 
-Installed-kit figures come from `full-5` and the own checks on its final
-database, kit-update figures from `update-3` and the own checks on the ECO
-build, and reset-build figures from `reset-1`, its sign-off of record and the
-own checks on the reset build, unless a row says otherwise. `rebuild-1`
-rebuilt the first two from an empty build folder with the same sign-off
-figures.
+Installed-kit figures come from `full-6`, its sign-off of record and the own
+checks on its final database. The kit-update and reset columns are release
+1.1's builds (`update-3`, `reset-1`), which sit on `full-5`'s routing and
+which this commit's flow does not make again (What is open).
 
-| Target | Limit | Installed kit (`full-5`, `cdb550f`) | Kit update (`update-3`, `f19953e`) | Reset ECO, handed over (`reset-1`, `4f2863b`) | Check |
+| Target | Limit | Installed kit (`full-6`, `087d76a`) | Kit update, release 1.1 (`update-3`, `f19953e`) | Reset ECO, release 1.1 (`reset-1`, `4f2863b`) | Check |
 |---|---|---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `bench` |
 | Latency | 3,456 to 3,504 clocks | 3,501 | 3,501 | 3,501 | sign-off `bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (mended RTL and bench) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
-| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 52,282 placed | 39,532 synthesized (the installed netlist); 52,297 placed | 39,291 in the mended RTL's synthesis (37,338 logic); 52,297 placed | sign-off `size` |
-| Setup slack, func | not negative | ss +0.294 ns, tt +3.487 ns, ff +4.222 ns | ss +0.078 ns, tt +3.446 ns, ff +4.195 ns | ss +0.079 ns, tt +3.446 ns, ff +4.195 ns | sign-off `slack` |
-| Hold slack, func | not negative | ss +0.285 ns, tt +0.101 ns, ff +0.038 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | sign-off `slack` |
-| Utilization | 46% at the floorplan | 46.0%, 50.1% final | 50.1% final | 50.1% final | own floorplan check, sign-off |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 55,412 placed | 39,532 synthesized (the installed netlist); 52,297 placed | 39,291 in the mended RTL's synthesis (37,338 logic); 52,297 placed | sign-off `size` |
+| Setup slack, func | not negative | ss +0.046 ns, tt +3.256 ns, ff +4.059 ns | ss +0.078 ns, tt +3.446 ns, ff +4.195 ns | ss +0.079 ns, tt +3.446 ns, ff +4.195 ns | sign-off `slack` |
+| Hold slack, func | not negative | ss +0.291 ns, tt +0.105 ns, ff +0.047 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | sign-off `slack` |
+| Utilization | 46% at the floorplan | 46.0%, 50.2% final | 50.1% final | 50.1% final | own floorplan check, sign-off |
 | Die, core | 7.186 mm2, 2% either way | 3,283.23 x 2,188.82 um (7.186 mm2), core 3,223.22 x 2,148.80 um | the same (frozen outline) | the same (frozen outline) | sign-off `goals`, `frozen` |
 | Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts | every chain shifts in the ECO netlist | every chain shifts in the reset netlist | own scan check and scan shift |
-| Insertion delay | at most 3.5 ns | ss clk 3.279 ns, cfg_clk 3.337 ns; tt 1.889, 1.922 ns; ff 1.285, 1.325 ns | ss clk 3.374 ns, cfg_clk 3.395 ns; tt 1.943, 1.959 ns; ff 1.316, 1.347 ns | as the kit update | own clock check |
-| Clock skew | under 0.6 ns | ss clk 0.434 ns, cfg_clk 0.161 ns; tt 0.234, 0.096 ns; ff 0.158, 0.072 ns | ss clk 0.454 ns, cfg_clk 0.159 ns; tt 0.254, 0.098 ns; ff 0.163, 0.072 ns | as the kit update, but cfg_clk 0.160 ns at ss | own clock check |
-| Clock slew | at most 150 ps at tt | 123.05 ps | 121.80 ps | 121.80 ps | sign-off `clocks` |
+| Insertion delay | at most 3.5 ns | ss clk 3.363 ns, cfg_clk 3.387 ns; tt 1.927, 1.947 ns; ff 1.302, 1.335 ns | ss clk 3.374 ns, cfg_clk 3.395 ns; tt 1.943, 1.959 ns; ff 1.316, 1.347 ns | as the kit update | own clock check |
+| Clock skew | under 0.6 ns | ss clk 0.471 ns, cfg_clk 0.239 ns; tt 0.273, 0.138 ns; ff 0.175, 0.095 ns | ss clk 0.454 ns, cfg_clk 0.159 ns; tt 0.254, 0.098 ns; ff 0.163, 0.072 ns | as the kit update, but cfg_clk 0.160 ns at ss | own clock check |
+| Clock slew | at most 150 ps at tt | 121.85 ps | 121.80 ps | 121.80 ps | sign-off `clocks` |
 | Data slew and load | SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
 | Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | sign-off `routing`, `antenna` |
+| Antenna ratios on the GDS | the technology LEF's rules | 0 nets over (7,600 diodes) | 6 nets over | 6 nets over | own antenna check (`full-6`); GDS measure of release 1.1 (record of the antenna ratios on the GDS) |
 | DRC, LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 | Withdrawn cells | none in the ECO build | - | none in the netlist, DEF or final netlist | none in the netlist, DEF or final netlist | own withdrawn-cell check |
 | Frozen by the ECO | ports, pins, pin order, outline, logic (kit update); also placement, clock tree and base layers (reset) | - | kept | kept, with the pairing register renamed in place | sign-off `frozen`, own floorplan check against the start |
-| Power, IR drop | | 171.9 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW (estimate, as the kit update); drop 1.19 mV (0.07%) | sign-off `power`, `ir` |
+| Power, IR drop | | 172.1 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW (estimate, as the kit update); drop 1.19 mV (0.07%) | sign-off `power`, `ir` |
 | Gate-level bench | every run on the final netlist | passes | passes | passes (mended bench) | sign-off `gatesim` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
@@ -82,13 +83,26 @@ model and are estimates.
 
 ## What is open
 
-- The power recovery is not part of release 1.1. The limits of the block
-  ask for at most 168.0 mW and the reset build draws 173.2 mW, as the
-  kit-update build did. The power stage's own extracted check rejected
+- The kit-update ECO on `full-6` does not finish. With a buf_8 beside the
+  over-limit loads its check rejected the first round, whose worst slew
+  came out at -0.222 ns against -0.095 ns (`update-4a`). With a buf_4 the
+  first round passed its check (ss setup -0.333 to -0.128 ns, no pin over
+  its limit), and the second round stopped in `repair_timing` with
+  RSZ-0074, a net whose global route reached one of its four pins
+  (`update-4b`). The kit-update and reset builds of this flow, their own
+  checks and their sign-off therefore do not exist (`signoff/pending`),
+  and release 1.1's builds, which break the antenna rule on six nets,
+  are the last ones made.
+- The own antenna check reads ratios 0.2% to 0.9% below the GDS measure of
+  release 1.1 on the same nets, so a net within 1% of its limit could pass
+  it. It reads the kit's layers of li1 to met5 and their cuts only.
+- The power recovery is not part of any release. The limits of the block
+  ask for at most 168.0 mW; release 1.1's reset build draws 173.2 mW, as its
+  kit-update build did, and `full-6` 172.1 mW. The power stage's own extracted check rejected
   every result it made (`power-2` to `power-6c`, record of the power
   recovery), and the stage is outside the build; the power goal and the
   power build's sign-off and own checks stand in `signoff/pending`.
-- `rtl/` and `tb/` are release 1.0's, so a reader of `rtl/ltm_regs.v` sees
+- `rtl/` is release 1.0's, so a reader of `rtl/ltm_regs.v` sees
   the old pairing; the design handed over is that RTL with
   `eco/reset_pairing.patch`, which `make reset-source` applies to a copy.
 - The abstract of the block covers the whole die with a met5 obstruction,
@@ -127,7 +141,7 @@ model and are estimates.
 | `doc/design_review.rst` | Findings of the plan review and the test or run for each |
 | `rtl/` | Verilog, one module per file |
 | `model/` | Reference model, its self-test, and the generator of `tests/cases/` |
-| `tb/` | Self-checking top-level testbench, twelve runs (release 1.0's, with the `logedge` frames added to `small`), the clock-gate window bench and the log unit bench |
+| `tb/` | Self-checking top-level testbench, twelve runs (with the `logedge` frames in `small`), the clock-gate window bench and the log unit bench |
 | `eco/` | The reset pairing patch of the RTL and bench, applied to a copy by make |
 | `tests/` | Generated test cases, fault patches, four-state reset bench, scan shift bench |
 | `constraints/` | `func.sdc` and `shift.sdc` |
@@ -194,6 +208,12 @@ fails where its own extraction of the result shows a negative worst slack.
 a build's view constraints in plain OpenSTA against the flow's own slack.
 `make ir-edge` runs sign-off's `power` and `ir` on the reset build with the
 met5 straps fed only at their ends.
+`make check-antenna` (`-update`, `-reset`) checks a build's final GDS
+against the technology LEF's antenna rules with the metal, gates and
+diffusion inside the cells and SRAM layouts, layer by layer
+(`scripts/check_antenna.py`, about 16 minutes). Sign-off's `antenna` check
+runs `check_antennas` on the routed wires, which sees a macro or cell only
+as its LEF states it.
 
 `make signoff` builds the installed design to its views, then the
 kit-update ECO, then the reset ECO, one after another. As soon as a
@@ -201,12 +221,13 @@ build's database and views exist, its own checks (scan shift through every
 chain, the four-state reset check and the clock-gate window bench on the
 final netlist, the floorplan check, against its start for the ECO builds,
 the withdrawn-cell check, clock insertion and skew at ss, tt and ff, the
-view constraints in plain OpenSTA) and its `signoff run` start in the
+view constraints in plain OpenSTA, the antenna ratios on the final GDS) and its `signoff run` start in the
 background with their output in `build/logs/` (`make signoff-installed-run`,
 `signoff-update-run`, `signoff-reset-run`). The target fails at the end if
 any build, check or sign-off run failed. `make signoff SIGNOFF_FLAGS=--record`
-also writes `runs/signoff.csv`. From an empty build folder the three builds
-took 2 h 10 min on this machine (`rebuild-1`, `reset-1`), and the reset
-build's own checks and sign-off about 50 minutes more.
+also writes `runs/signoff.csv`. From an empty build folder the installed
+build took about 3 h 20 min to its views on this machine (`full-6`:
+synthesis to the clock tree 57 min, route stage 1 h, ECO stage in two
+rounds 1 h 13 min), and its own checks and sign-off 57 minutes more.
 
 CI's run of `make ci` on a clean clone with an empty HOME took about 8 minutes on this machine (commit `d1927d7`).
