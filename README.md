@@ -165,7 +165,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the model self-test, the four-state reset check, the log unit bench
 (every pixel value against the model, on the RTL and on a copy with one log
 table entry one LSB high, where it must fail), the clock-gate window bench on
-the RTL, `signoff run
+the RTL, the antenna check on a one-transistor layout where it must fail, `signoff run
 signoff/birdwing_ltm.toml --only lock,design,bench,coverage,mutants`, the
 mended bench on the mended RTL (`signoff run signoff/birdwing_ltm_reset.toml
 --only lock,design,bench`), the flow
@@ -230,4 +230,4 @@ build took about 3 h 20 min to its views on this machine (`full-6`:
 synthesis to the clock tree 57 min, route stage 1 h, ECO stage in two
 rounds 1 h 13 min), and its own checks and sign-off 57 minutes more.
 
-CI's run of `make ci` on a clean clone with an empty HOME took about 8 minutes on this machine (commit `d1927d7`).
+CI's run of `make ci` on a clean clone with an empty HOME took about 11 minutes on this machine (commit `df2ff24`).
