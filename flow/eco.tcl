@@ -524,8 +524,38 @@ foreach name $over {
 }
 puts "ECO: $detours nets buffered at their driver or loads"
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+# On a routed database the resizer builds its buffer trees from the global
+# routes, and the route of a few nets reaches only some of their loads
+# (RSZ-0074, as u_pass1.g_square.old_low[3] in the kit update's second round).
+# Each such net is held for the rest of the repair, which starts again, and
+# released once it is done. The error comes before the resizer changes the
+# net, and the moves that it had already made stand.
+proc repair_holding_unrouted {args} {
+    set held {}
+    while {true} {
+        utl::teeStringBegin
+        set failed [catch {repair_timing {*}$args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set pattern {RSZ-0074\] Failed to build tree from global routes for pin '[^']+' and net '([^']+)'}
+        if {![regexp $pattern $text -> name]} {
+            error $message
+        }
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength $held] == 10} {
+            fail "repair_timing stopped on net $name, with [llength $held] nets held"
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+        puts "ECO: net $name held, repair_timing $args started again"
+    }
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
+repair_holding_unrouted -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+repair_holding_unrouted -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
 report_to $build/6_eco_repair.rpt {
     report_figures "repaired, changed nets estimated" [figures]
 }
