@@ -267,6 +267,72 @@ if {$keep_tree} {
     puts "ECO: clock tree held, [llength $held] nets and cells"
 }
 
+# Sizing by the extracted parasitics (ECO_EXTRACTED_SIZING). The resizer
+# below estimates each net that it tries again from the global routes, and
+# on the kit-update build those of a few nets on the worst path reach only
+# part of their loads, so it counted gains there that the extraction did not
+# show (second round: +0.099 ns estimated, -0.107 ns extracted). Each cell
+# on the worst path first takes the size of its family that gives the best
+# setup slack on the extracted wires, as long as no further pin goes over its
+# slew or load limit and hold stays above ECO_HOLD_MARGIN or as it was.
+proc worst_hold {} {
+    return [expr {min([sta::worst_slack_scene ss min], [sta::worst_slack_scene ff min])}]
+}
+proc over_limits {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+proc path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        if {$inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+proc size_for_setup {inst} {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} [$master getName] -> family]} {
+        return 0
+    }
+    set best_setup [sta::worst_slack_scene ss max]
+    set hold_floor [expr {min([worst_hold], $::env(ECO_HOLD_MARGIN) * 1e-9)}]
+    set over [over_limits]
+    set best $master
+    foreach entry [allowed_sizes $family [signal_pins $master]] {
+        set candidate [lindex $entry 1]
+        if {$candidate eq $master || ![$inst swapMaster $candidate]} continue
+        set setup [sta::worst_slack_scene ss max]
+        if {$setup > $best_setup + 1e-13 && [worst_hold] >= $hold_floor && [over_limits] <= $over} {
+            set best_setup $setup
+            set best $candidate
+        }
+    }
+    $inst swapMaster $best
+    if {$best ne $master} {
+        puts [format "ECO: %s sized from %s to %s, ss setup %.3f ns" [$inst getName] \
+            [$master getName] [$best getName] [sta::time_sta_ui $best_setup]]
+    }
+    return [expr {$best ne $master}]
+}
+if {[info exists ::env(ECO_EXTRACTED_SIZING)] && $::env(ECO_EXTRACTED_SIZING) eq "1"} {
+    set setup_before [sta::worst_slack_scene ss max]
+    set sized 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        if {[sta::worst_slack_scene ss max] >= $::env(ECO_SETUP_MARGIN) * 1e-9} break
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+        set changed 0
+        foreach inst [path_cells $path] {
+            incr changed [size_for_setup $inst]
+        }
+        incr sized $changed
+        if {!$changed} break
+    }
+    puts [format "ECO: %d cells sized by the extracted parasitics, ss setup %.3f to %.3f ns" $sized \
+        [sta::time_sta_ui $setup_before] [sta::time_sta_ui [sta::worst_slack_scene ss max]]]
+}
+
 # Repair
 foreach {layer adjustment} $::env(ECO_LAYER_ADJUSTMENT) {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -93,10 +93,12 @@ KIT_UPDATE_ARGS = LIB_SLOW=$(KIT_UPDATE)/lib/$(notdir $(LIB_SLOW)) LIB_FAST=$(KI
 # The buffer that takes over-limit load pins stands beside them, so its
 # input is a load on the old driver's wire: a buf_8 there (6.9 fF) took an
 # a222oi_1 from 0.77 to 0.92 ns of slew, where a buf_4 (2.4 fF) is no
-# heavier than the pin it replaces.
+# heavier than the pin it replaces. The worst path is sized on its
+# extracted wires before repair, since repair's estimate of it was 0.2 ns
+# off on full-6's kit update.
 UPDATE_ARGS = -o $(UPDATE_BUILD)/6_route.odb BUILD_DIR=$(UPDATE_BUILD) UPDATE_BUILD=$(UPDATE_BUILD) \
 	$(KIT_UPDATE_ARGS) ECO_WITHDRAWN="$(UPDATE_WITHDRAWN)" ECO_KEEP_TREE=1 ECO_OVER_LIMIT_AT_LOADS=1 \
-	ECO_DETOUR_BUFFER=sky130_fd_sc_hd__buf_4 CLOCK_DB=$(UPDATE_BUILD)/6_final.odb
+	ECO_DETOUR_BUFFER=sky130_fd_sc_hd__buf_4 ECO_EXTRACTED_SIZING=1 CLOCK_DB=$(UPDATE_BUILD)/6_final.odb
 
 .PHONY: eco-update signoff-update signoff-update-run check-clocks-update check-clocks-fault-update \
 	check-views-update check-views-fault-update \
