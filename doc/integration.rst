@@ -114,18 +114,18 @@ allowed to join the pin shapes there.
      - Power
      - Drop, straps fed along their length
      - Drop, straps fed at both ends only
-   * - Installed kit (``full-5``)
-     - 171.9 mW
+   * - Installed kit (``full-6``)
+     - 172.1 mW
      - 1.19 mV (0.07%)
      - not run
-   * - Kit update (``update-3``)
-     - 173.2 mW
+   * - Kit update (``update-5``)
+     - 173.3 mW
      - 1.19 mV (0.07%)
-     - 10.3 mV (0.64%, ``ir-edge-1``)
-   * - Reset pairing, handed over (``reset-1``)
-     - 173.2 mW
+     - not run
+   * - Reset pairing, handed over (``reset-2``)
+     - 173.3 mW
      - 1.19 mV (0.07%)
-     - 10.3 mV (0.64%, ``ir-edge-3``)
+     - 10.3 mV (0.64%, ``ir-edge-4``)
 
 Of each figure, 118.4 mW is the SRAMs' share from their typical-only model
 (80 mW of it the stated 8 mW a macro), so all of them are estimates. The
@@ -156,29 +156,35 @@ each other by the same figures.
      - ``cfg_clk`` latest
      - ``cfg_clk`` skew
    * - ss, 1.60 V, 100 C
-     - 3.374 ns
-     - 0.454 ns
-     - 3.395 ns
-     - 0.160 ns
-   * - tt, 1.80 V, 25 C
-     - 1.943 ns
-     - 0.254 ns
-     - 1.959 ns
-     - 0.098 ns
-   * - ff, 1.95 V, -40 C
-     - 1.316 ns
+     - 3.481 ns
+     - 0.517 ns
+     - 3.364 ns
      - 0.163 ns
-     - 1.347 ns
-     - 0.072 ns
+   * - tt, 1.80 V, 25 C
+     - 2.006 ns
+     - 0.311 ns
+     - 1.939 ns
+     - 0.097 ns
+   * - ff, 1.95 V, -40 C
+     - 1.355 ns
+     - 0.202 ns
+     - 1.333 ns
+     - 0.069 ns
 
 These come from the own clock check on the final database of the reset
-build (``reset-1``, extracted with the updated kit's max, nominal and min
+build (``reset-2``, extracted with the updated kit's max, nominal and min
 rules), the build that is handed over. They are the kit-update build's
-(``eco-update-3``) but for ``cfg_clk`` skew at ss, 0.160 against 0.159 ns,
+(``update-5``) but for ``cfg_clk`` skew, 0.163 against 0.161 ns at ss,
 since the reset ECO changes no tree cell or clock wire. Every figure is
-within 3.5 ns of insertion and 0.6 ns of skew. The installed-kit
-build read 3.279 and 3.337 ns at ss (``full-5``); the update's 12% more
-met1 to met3 capacitance adds 0.06 to 0.10 ns at ss. Sign-off reads the mean arrival at the port registers at ss as 2.968 ns (``clk``) and 3.181 ns (``cfg_clk``) on the reset build, with 0.184 ns of port skew (sign-off ``reset-1``).
+within 3.5 ns of insertion and 0.6 ns of skew. The installed-kit build
+read 3.363 and 3.387 ns at ss (``full-6``). The update's 12% more met1 to
+met3 capacitance makes the trees slower, and the kit-update ECO took seven
+stand buffers out of them, one above ``cfg_clk`` registers, so ``clk``
+ends 0.118 ns later there and ``cfg_clk`` 0.023 ns earlier. Its latest
+``clk`` pin is the clock of an SRAM (``u_pass2.g_macro[1]``). Sign-off
+reads the mean arrival at the port registers at ss as 3.000 ns (``clk``)
+and 3.149 ns (``cfg_clk``) on the reset build, with 0.217 ns of port skew
+(sign-off of ``reset-2``).
 
 Port timing
 -----------
@@ -318,8 +324,8 @@ It does not cover signal integrity (crosstalk delay or noise), electromigration,
 dynamic drop, or the SRAM beyond its typical-only model, and the block has not
 been timed flat inside the top.
 
-The installed-kit build passed sign-off in ``full-5`` and its release run,
-and the kit-update build in ``update-3`` and its release run (release 1.0).
-The reset build, which is the one handed over, passed in ``reset-1`` and
-its release run, and the own checks passed on all three (release record,
+For release 1.2 the installed-kit build passed sign-off in ``full-6``, the
+kit-update build in ``update-5`` and the reset build, which is the one
+handed over, in ``reset-2`` and its release run. The own checks passed on
+all three, with the antenna ratios measured on each GDS (release record,
 README).

@@ -190,13 +190,16 @@ documents only):
 
 Every own check on ``full-6`` passed in ``make signoff-installed-run``.
 
-The kit-update ECO on ``full-6`` did not finish. Its check rejected the
-first round of ``update-4a``, where a buf_8 beside an over-limit load took
-the driver, an a222oi_1, from 0.77 to 0.92 ns of slew (worst -0.095 to
--0.222 ns), although setup went from -0.333 to -0.137 ns and 37 pins over
-their limit to 3. With a buf_4 there (``update-4b``, ``087d76a``; ``update-4a`` ran at ``5edfa8b``) the first
-round passed its check (setup -0.128 ns, no pin over), and the second round
-stopped in ``repair_timing``:
+Kit-update ECO on ``full-6``
+----------------------------
+
+The kit-update ECO took four runs to finish on ``full-6``. Its check
+rejected the first round of ``update-4a`` (``5edfa8b``), where a buf_8
+beside an over-limit load took the driver, an a222oi_1, from 0.77 to
+0.92 ns of slew (worst -0.095 to -0.222 ns). With a buf_4 there
+(``update-4b``, ``087d76a``) the first round passed its check (setup
+-0.128 ns, no pin over), and the second round stopped in
+``repair_timing``:
 
 ::
 
@@ -204,8 +207,147 @@ stopped in ``repair_timing``:
    'u_pass1.g_square.old_low\[3\]_reg/Q' and net 'u_pass1.g_square.old_low\[3\]'
    at grid (1066050, 569250): found route to 1 pins, expected 4
 
-No kit-update or reset build of this flow exists, so neither was checked
-on the GDS or signed off.
+The resizer builds its buffer trees from the global routes, and the route
+of that net reached one of its four loads. In trials outside make on the
+first round's database, a full ``global_route`` ahead of the round's
+incremental one gave the same error on the same net, and so did a repair
+without buffering moves. The ECO stage now holds such a
+net and starts the repair again (``cbaf9de``). That run (``update-4c``)
+held ``old_low[3]`` and finished, but its second round came out at
+-0.107 ns after the repair had read +0.099 ns, and its third round
+(-0.109 ns) was rejected. The nets around the worst path have the same
+kind of route (``_37172_``, ``_37132_`` and ``_37078_`` failed with
+RSZ-0075 too), and each net that the resizer tries is estimated again from
+its route, so the path lost most of its wires in the repair's view. After the
+first call stopped, the second read the path at +0.016 ns with no move
+made.
+
+With ``ECO_EXTRACTED_SIZING`` (``0835336``, set for the kit-update build
+only), each cell on the worst path first takes the size of its family
+that gives the best setup slack on the extracted wires, with no new pin
+over its slew or load limit and hold kept. A cell keeps its pins when it
+is swapped, so every net keeps its extracted parasitics. On
+``update-4c``'s second-round database this took setup from -0.107 to
++0.061 ns with nine cells, the largest step the o211a_1 ``_37172_`` to
+an o211a_4 for 0.06 ns (a trial outside make). ``update-5`` is the make of
+that flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Setup, ss (extracted)
+     - Hold, ff
+     - Pins over slew
+     - Latest clock sink, ss
+   * - start
+     - ``full-6``'s final database on the updated kit
+     - -0.333 ns
+     - +0.037 ns
+     - 37
+     - 3.462 ns
+   * - 1
+     - 14 cells sized (estimate +0.038 ns), 10 new and 24 resized or
+       moved cells, 85 nets routed again
+     - -0.009 ns
+     - +0.051 ns
+     - 1
+     - 3.462 ns
+   * - 2
+     - nothing sized, a buf_4 at the over-limit load of ``net520``, 4 nets
+     - +0.010 ns
+     - +0.051 ns
+     - 0
+     - 3.462 ns
+   * - 3
+     - insertion trim, 7 stand buffers out, 10 nets
+     - +0.010 ns
+     - +0.027 ns
+     - 0
+     - 3.481 ns
+
+The third round is the insertion trim. It read the latest sink at 3.394 ns
+once the seven stand buffers were out, and the extraction put it at
+3.481 ns on ``u_pass2.g_macro[1].u_sram.u_macro/clk1``. The check counts a
+later sink as worse from 0.02 ns on, so the round stood with a sink
+0.019 ns later and 0.024 ns less hold at ff. No net was held for RSZ-0074
+in ``update-5``.
+
+The reset pairing stage, which did not change, ran on ``update-5``'s
+final database (``reset-2``: three nets routed again, 0 router and antenna violations,
+setup +0.010 ns and hold +0.027 ns by its own extraction, as at its
+start). Both builds passed their sign-off of record, every own check, and
+the own antenna check on their GDS:
+
+::
+
+   signoff run signoff/birdwing_ltm_update.toml --record
+   PASS  antenna      1 of 1 items passed, 386 s
+   PASS  frozen       5 of 5 items passed, 457 s
+   PASS  slack        36 of 36 items passed, 615 s
+   PASS  drc          3 of 3 items passed, 3472 s
+   SIGNOFF PASS birdwing_ltm_update: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   signoff run signoff/birdwing_ltm_reset.toml --record
+   PASS  frozen       8 of 8 items passed, 437 s
+   PASS  slack        36 of 36 items passed, 492 s
+   PASS  drc          3 of 3 items passed, 3251 s
+   SIGNOFF PASS birdwing_ltm_reset: 30 passed; not applicable: rebuilt, levels, faults, record
+
+   make check-antenna-update
+   check_antenna: 11 layers, 0 violations
+   make check-antenna-reset
+   check_antenna: 11 layers, 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``update-3`` (release 1.1)
+     - ``update-5``
+     - ``reset-2``
+   * - Setup, ss
+     - +0.078 ns
+     - +0.010 ns
+     - +0.010 ns
+   * - Hold, ff
+     - +0.039 ns
+     - +0.027 ns
+     - +0.027 ns
+   * - Cell area
+     - 560,798 um2
+     - 569,339 um2
+     - 569,339 um2
+   * - Wire length
+     - 2.9614 m
+     - 2.9677 m
+     - 2.9677 m
+   * - Power
+     - 173.16 mW
+     - 173.29 mW
+     - 173.29 mW
+
+The two ECO changes left the installed build as it was: its ECO stage ran
+again at ``0835336`` and wrote a ``6_eco.odb`` equal byte for byte to
+``full-6``'s, so ``full-6``'s sign-off of record stands for this flow.
+That run went beside ``make signoff-update-run``, whose floorplan check
+against the installed build started a second make of the same stage. The
+second make was stopped, the database put back from ``full-6``'s copy,
+and the two floorplan checks of the kit-update build were run again on
+their own (``make check-floorplan-update``,
+``make check-floorplan-start-fault-update``).
+
+The release run on the reset build passed with every figure within its
+bar of the record (release record):
+
+::
+
+   signoff run signoff/birdwing_ltm_reset.toml --release
+   PASS  antenna      1 of 1 items passed, 362 s
+   PASS  frozen       8 of 8 items passed, 474 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS birdwing_ltm_reset: 31 passed; not applicable: rebuilt, levels, faults
 
 Not checked
 -----------

@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of birdwing_ltm is the reset pairing ECO build ``reset-2``,
+made on the kit-update build ``update-5``, which was made on the
+installed-kit build ``full-6``. Its flow repairs antennas by their real
+ratios, and the own antenna check found no net over the ratio on any of the
+three GDS files (record of the antenna ratios on the GDS). The flow is
+committed at ``0835336``. The installed build came from an empty build
+folder at ``103fb88`` (``full-6``), and its ECO stage ran again at
+``0835336`` with a byte-identical database. The kit-update and reset builds
+came from ``make eco-update`` and ``make eco-reset`` at ``0835336``. Each
+build's own checks and ``signoff run --record`` passed, through ``make
+signoff-installed-run`` (at ``5edfa8b``), ``make signoff-update-run`` and
+``make signoff-reset-run`` run as separate makes, and then ``signoff run
+--release`` ran on the reset build. The kit-update build's two floorplan
+checks ran again on their own, as the record says. No single ``make
+signoff`` from an empty build folder was run for this release. The pending
+list holds the power recovery's rows, which are not part of the release,
+and a ``tool:`` row on sign-off's antenna check, for which the own check on
+the GDS stands in.
+
+``signoff run signoff/birdwing_ltm_reset.toml -D build=build/birdwing_ltm_reset
+-D kit=build/kit_update -D start=build/birdwing_ltm_update -j 8 --release
+--out build/signoff/birdwing_ltm_reset_release``:
+
+::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  bench        16 of 16 items passed, 98 s
+   PASS  crossings    2 of 2 items passed, 231 s
+   PASS  antenna      1 of 1 items passed, 362 s
+   PASS  coverage     3 of 3 items passed, 452 s
+   PASS  frozen       8 of 8 items passed, 474 s
+   PASS  electrical   19 of 19 items passed, 551 s
+   PASS  parasitics   3 of 3 items passed, 553 s
+   PASS  slack        36 of 36 items passed, 555 s
+   PASS  placement    4 of 4 items passed, 610 s
+   PASS  corners      17 of 17 items passed, 614 s
+   PASS  grid         7 of 7 items passed, 694 s
+   PASS  macros       7 of 7 items passed, 742 s
+   PASS  exceptions   3 of 3 items passed, 826 s
+   PASS  constrained  19 of 19 items passed, 827 s
+   PASS  clocks       16 of 16 items passed, 827 s
+   PASS  sdc          21 of 21 items passed, 827 s
+   PASS  routing      6 of 6 items passed, 835 s
+   PASS  gatesim      24 of 24 items passed, 902 s
+   PASS  mutants      2 of 2 items passed, 1061 s
+   PASS  power        4 of 4 items passed, 1110 s
+   PASS  ir           2 of 2 items passed, 1224 s
+   PASS  rtl          7 of 7 items passed, 1300 s
+   PASS  lvs          10 of 10 items passed, 1708 s
+   PASS  drc          3 of 3 items passed, 2676 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pixels_per_clock=1 bench_latency_clocks=3501 bench_cycles=6.1347e+05 synth_cells=39291 die_area_um2=7.1864e+06 core_area_um2=6.9261e+06 cell_area_um2=5.6934e+05 wire_length_um=2.9677e+06 power_mw=173.29 period_ns=12.86 setup_slack_ns=0.010088 hold_slack_ns=0.027056 timed_endpoints=28750 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS birdwing_ltm_reset: 31 passed; not applicable: rebuilt, levels, faults
+
 Release 1.1
 -----------
 

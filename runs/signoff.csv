@@ -17,30 +17,30 @@ birdwing_ltm,wire_length_um,2.96759e+06
 birdwing_ltm_reset,bench_cycles,613472
 birdwing_ltm_reset,bench_latency_clocks,3501
 birdwing_ltm_reset,bench_pixels_per_clock,1
-birdwing_ltm_reset,cell_area_um2,560798
+birdwing_ltm_reset,cell_area_um2,569339
 birdwing_ltm_reset,core_area_um2,6.92606e+06
 birdwing_ltm_reset,die_area_um2,7.1864e+06
 birdwing_ltm_reset,excepted_endpoints,0
 birdwing_ltm_reset,exceptions,2
-birdwing_ltm_reset,hold_slack_ns,0.038749
+birdwing_ltm_reset,hold_slack_ns,0.027056
 birdwing_ltm_reset,period_ns,12.86
-birdwing_ltm_reset,power_mw,173.158
-birdwing_ltm_reset,setup_slack_ns,0.078892
+birdwing_ltm_reset,power_mw,173.29
+birdwing_ltm_reset,setup_slack_ns,0.010088
 birdwing_ltm_reset,synth_cells,39291
 birdwing_ltm_reset,timed_endpoints,28750
-birdwing_ltm_reset,wire_length_um,2.96141e+06
+birdwing_ltm_reset,wire_length_um,2.9677e+06
 birdwing_ltm_update,bench_cycles,613472
 birdwing_ltm_update,bench_latency_clocks,3501
 birdwing_ltm_update,bench_pixels_per_clock,1
-birdwing_ltm_update,cell_area_um2,560798
+birdwing_ltm_update,cell_area_um2,569339
 birdwing_ltm_update,core_area_um2,6.92606e+06
 birdwing_ltm_update,die_area_um2,7.1864e+06
 birdwing_ltm_update,excepted_endpoints,0
 birdwing_ltm_update,exceptions,2
-birdwing_ltm_update,hold_slack_ns,0.038749
+birdwing_ltm_update,hold_slack_ns,0.027056
 birdwing_ltm_update,period_ns,12.86
-birdwing_ltm_update,power_mw,173.158
-birdwing_ltm_update,setup_slack_ns,0.078412
+birdwing_ltm_update,power_mw,173.291
+birdwing_ltm_update,setup_slack_ns,0.010088
 birdwing_ltm_update,synth_cells,39532
 birdwing_ltm_update,timed_endpoints,28750
-birdwing_ltm_update,wire_length_um,2.96142e+06
+birdwing_ltm_update,wire_length_um,2.96767e+06

@@ -788,3 +788,83 @@ wires before routing. A dash means the stage does not give the figure.
      - -
      - round 1 passed its check; round 2 stopped with RSZ-0074 in repair_timing
      - antenna_repair
+   * - update-4c
+     - cbaf9de
+     - kit-update ECO on full-6, nets whose global route misses loads held in repair
+     - -0.107 (own extraction, round 2)
+     - -0.107
+     - +0.051 (ff)
+     - -
+     - 0 router violations
+     - round 2 read +0.099 ns in repair; round 3 (-0.109) rejected
+     - antenna_repair
+   * - update-5
+     - 0835336
+     - kit-update ECO on full-6 with the worst path sized on its extracted wires, three rounds, finish, views
+     - +0.010 (own extraction)
+     - 0
+     - +0.027 (ff, own extraction)
+     - 0
+     - 0 router violations, 0 antenna violations
+     - 14 cells sized in round 1; 7 stand buffers out in round 3
+     - antenna_repair
+   * - reset-2
+     - 0835336
+     - reset pairing ECO on update-5, finish, views
+     - +0.010 (own extraction)
+     - 0
+     - +0.027 (ff, own extraction)
+     - -
+     - 0 router violations, 0 antenna violations
+     - 3 nets routed again
+     - antenna_repair
+   * - full-6 ECO again
+     - 0835336
+     - installed build's ECO stage run again after the two ECO changes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6_eco.odb byte for byte as full-6's
+     - antenna_repair
+   * - update-5 record
+     - 0835336
+     - make signoff-update-run on update-5: own checks with the GDS antenna check, signoff run --record
+     - +0.010
+     - 0
+     - +0.027 (ff)
+     - -
+     - 0 DRC, LVS clean, GDS antenna check 0 violations
+     - SIGNOFF PASS, 30 checks, 173.29 mW; the two floorplan checks, stopped in this run, passed when run again on their own
+     - antenna_repair
+   * - reset-2 record
+     - 0835336
+     - make signoff-reset-run on reset-2: own checks with the GDS antenna check, signoff run --record
+     - +0.010
+     - 0
+     - +0.027 (ff)
+     - -
+     - 0 DRC, LVS clean, GDS antenna check 0 violations
+     - SIGNOFF PASS, 30 checks with frozen, 173.29 mW
+     - antenna_repair
+   * - ir-edge-4
+     - 0835336
+     - sign-off power and ir on reset-2's database, straps fed at both ends
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 173.3 mW, drop 10.27 mV (VPWR), 10.25 mV (VGND)
+     - ir_edge_fed
+   * - reset-2 release
+     - 0835336
+     - signoff run --release on reset-2's database
+     - +0.010
+     - 0
+     - +0.027 (ff)
+     - -
+     - 0 DRC, LVS clean
+     - SIGNOFF PASS, 31 checks, figures as recorded
+     - release

@@ -12,31 +12,36 @@ at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Routed layout](runs/route.png)
 
-The picture shows release 1.1's kit-update layout.
+The picture shows release 1.2's layout, the reset build.
 
-**Status: release 1.1 is the last release, and its GDS breaks the antenna rule on six nets (seven in the installed build). This commit's flow repairs antennas by the real ratios: its installed build (`full-6`) passes sign-off (SIGNOFF PASS, 30 checks) and the own antenna check on its GDS (0 violations), but the kit-update ECO on it fails in its second round (`update-4b`), so the kit-update and reset builds of this flow do not exist yet.** Release 1.1 passed
+**Status: release 1.2 (`full-6`, `update-5`, `reset-2`, flow at `0835336`) is the last release and the build to hand over. Each of its three builds passes sign-off of record (SIGNOFF PASS, 30 checks), the reset build its release run (31 checks), and every own check, the antenna ratios on each GDS among them.** Release 1.1 passed
 sign-off's `antenna` check while its GDS had nets over the ratio. The kit's
 LEF gives the antenna diode a gate area besides its diffusion, and
 `check_antennas` added it to the gates of each net, so one diode hid a long
 wire. The route stage now takes that gate area out of the database before
 its antenna repair, and an own check measures the ratios on each build's
 final GDS with the layouts of the cells and SRAMs in it (record of the
-antenna ratios on the GDS). The log table now has a test of its own:
+antenna ratios on the GDS). All three builds of release 1.2 have no net
+over the ratio there. The log table now has a test of its own:
 every pixel value through the log unit against the model, and a frame in
 the bench whose pixels sit on the luma rounding edges, so that any table
 entry one LSB off fails at the ports.
 
-Release 1.1 (`full-5`, `update-3`, `reset-1`, flow at `4f2863b`) resets the
-active set from one `cfg_clk` register of both resets
-(`runs/reset_pairing.rst`). That change is an ECO on the kit-update build's
-final database: the RTL of release 1.0 stays in `rtl/`, and
-`eco/reset_pairing.patch` mends a copy of the RTL and bench under the reset
-build (`build/birdwing_ltm_reset/`), which is the build to hand over once
-it is made again on `full-6`.
+The kit-update ECO on `full-6` needed two changes to its stage. The
+resizer stopped on a net whose global route reaches only one of its loads
+(RSZ-0074), and such a net is now held while the repair starts again. On
+the nets around the worst path the same routes also made the resizer's
+estimate 0.2 ns too hopeful, so in the kit-update build the cells of the
+worst path are first sized on their extracted wires.
+
+Since release 1.1 the active set is reset from one `cfg_clk` register of
+both resets (`runs/reset_pairing.rst`). That change is an ECO on the
+kit-update build's final database: the RTL of release 1.0 stays in `rtl/`,
+and `eco/reset_pairing.patch` mends a copy of the RTL and bench under the
+reset build (`build/birdwing_ltm_reset/`), which is the build to hand over.
 
 `make signoff` builds the installed design, the kit-update ECO and the reset
-ECO in turn, each with its own checks and `signoff run`; on this commit it
-stops at the kit-update ECO. The power recovery on the kit-update layout
+ECO in turn, each with its own checks and `signoff run`. The power recovery on the kit-update layout
 (`flow/power.tcl`, `flow/power_route.tcl`, `flow/power_check.tcl`,
 `flow/power.mk`) is not part of any release and is outside the build: its
 stage runs at commit `b742989` with `make eco-power`, and its record is
@@ -44,61 +49,70 @@ stage runs at commit `b742989` with `make eco-power`, and its record is
 
 ## Targets and results
 
-Installed-kit figures come from `full-6`, its sign-off of record and the own
-checks on its final database. The kit-update and reset columns are release
-1.1's builds (`update-3`, `reset-1`), which sit on `full-5`'s routing and
-which this commit's flow does not make again (What is open).
+Every figure of release 1.2 comes from its build's sign-off of record and
+the own checks on its final database: `full-6` for the installed kit,
+`update-5` for the kit update and `reset-2` for the reset ECO.
 
-| Target | Limit | Installed kit (`full-6`, `087d76a`) | Kit update, release 1.1 (`update-3`, `f19953e`) | Reset ECO, release 1.1 (`reset-1`, `4f2863b`) | Check |
+| Target | Limit | Installed kit (`full-6`) | Kit update (`update-5`) | Reset ECO (`reset-2`) | Check |
 |---|---|---|---|---|---|
 | Throughput | 1 pixel per clock | 1.0 | 1.0 | 1.0 | bench `workload`, sign-off `bench` |
 | Latency | 3,456 to 3,504 clocks | 3,501 | 3,501 | 3,501 | sign-off `bench` |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 (mended RTL and bench) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | sign-off `coverage` |
-| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 55,412 placed | 39,532 synthesized (the installed netlist); 52,297 placed | 39,291 in the mended RTL's synthesis (37,338 logic); 52,297 placed | sign-off `size` |
-| Setup slack, func | not negative | ss +0.046 ns, tt +3.256 ns, ff +4.059 ns | ss +0.078 ns, tt +3.446 ns, ff +4.195 ns | ss +0.079 ns, tt +3.446 ns, ff +4.195 ns | sign-off `slack` |
-| Hold slack, func | not negative | ss +0.291 ns, tt +0.105 ns, ff +0.047 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | ss +0.280 ns, tt +0.096 ns, ff +0.039 ns | sign-off `slack` |
-| Utilization | 46% at the floorplan | 46.0%, 50.2% final | 50.1% final | 50.1% final | own floorplan check, sign-off |
+| Synthesized cells | about 36,000 (at most 72,000) | 39,532 (37,569 logic, 6,906 registers); 55,412 placed | 39,532 synthesized (the installed netlist); 55,419 placed | 39,291 in the mended RTL's synthesis (37,338 logic); 55,419 placed | sign-off `size` |
+| Setup slack, func | not negative | ss +0.046 ns, tt +3.256 ns, ff +4.059 ns | ss +0.010 ns, tt +3.221 ns, ff +4.035 ns | ss +0.010 ns, tt +3.221 ns, ff +4.035 ns | sign-off `slack` |
+| Hold slack, func | not negative | ss +0.291 ns, tt +0.105 ns, ff +0.047 ns | ss +0.283 ns, tt +0.079 ns, ff +0.027 ns | ss +0.283 ns, tt +0.079 ns, ff +0.027 ns | sign-off `slack` |
+| Utilization | 46% at the floorplan | 46.0%, 50.2% final | 50.2% final | 50.2% final | own floorplan check, sign-off |
 | Die, core | 7.186 mm2, 2% either way | 3,283.23 x 2,188.82 um (7.186 mm2), core 3,223.22 x 2,148.80 um | the same (frozen outline) | the same (frozen outline) | sign-off `goals`, `frozen` |
 | Scan chains | 8, longest at most 10% over the mean | 8, longest 866 against a mean of 863.2; every chain shifts | every chain shifts in the ECO netlist | every chain shifts in the reset netlist | own scan check and scan shift |
-| Insertion delay | at most 3.5 ns | ss clk 3.363 ns, cfg_clk 3.387 ns; tt 1.927, 1.947 ns; ff 1.302, 1.335 ns | ss clk 3.374 ns, cfg_clk 3.395 ns; tt 1.943, 1.959 ns; ff 1.316, 1.347 ns | as the kit update | own clock check |
-| Clock skew | under 0.6 ns | ss clk 0.471 ns, cfg_clk 0.239 ns; tt 0.273, 0.138 ns; ff 0.175, 0.095 ns | ss clk 0.454 ns, cfg_clk 0.159 ns; tt 0.254, 0.098 ns; ff 0.163, 0.072 ns | as the kit update, but cfg_clk 0.160 ns at ss | own clock check |
-| Clock slew | at most 150 ps at tt | 121.85 ps | 121.80 ps | 121.80 ps | sign-off `clocks` |
+| Insertion delay | at most 3.5 ns | ss clk 3.363 ns, cfg_clk 3.387 ns; tt 1.927, 1.947 ns; ff 1.302, 1.335 ns | ss clk 3.481 ns, cfg_clk 3.364 ns; tt 2.006, 1.939 ns; ff 1.355, 1.333 ns | as the kit update | own clock check |
+| Clock skew | under 0.6 ns | ss clk 0.471 ns, cfg_clk 0.239 ns; tt 0.273, 0.138 ns; ff 0.175, 0.095 ns | ss clk 0.517 ns, cfg_clk 0.161 ns; tt 0.311, 0.096 ns; ff 0.202, 0.068 ns | as the kit update, but cfg_clk 0.163 ns at ss, 0.097 ns at tt, 0.069 ns at ff | own clock check |
+| Clock slew | at most 150 ps at tt | 121.85 ps | 119.73 ps | 119.73 ps | sign-off `clocks` |
 | Data slew and load | SDC limits | no pin over | no pin over | no pin over | sign-off `electrical` |
 | Routing | met1 to met4, no violations | 0 router violations, 0 antenna violations, no met5 signal wire | 0 router violations, 0 antenna violations | 0 router violations, 0 antenna violations | sign-off `routing`, `antenna` |
-| Antenna ratios on the GDS | the technology LEF's rules | 0 nets over (7,600 diodes) | 6 nets over | 6 nets over | own antenna check (`full-6`); GDS measure of release 1.1 (record of the antenna ratios on the GDS) |
+| Antenna ratios on the GDS | the technology LEF's rules | 0 nets over (7,600 diodes) | 0 nets over | 0 nets over | own antenna check |
 | DRC, LVS | clean | clean | clean | clean | sign-off `drc`, `lvs` |
 | Withdrawn cells | none in the ECO build | - | none in the netlist, DEF or final netlist | none in the netlist, DEF or final netlist | own withdrawn-cell check |
 | Frozen by the ECO | ports, pins, pin order, outline, logic (kit update); also placement, clock tree and base layers (reset) | - | kept | kept, with the pairing register renamed in place | sign-off `frozen`, own floorplan check against the start |
-| Power, IR drop | | 172.1 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.2 mW (estimate, as the kit update); drop 1.19 mV (0.07%) | sign-off `power`, `ir` |
+| Power, IR drop | | 172.1 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.3 mW, of which 118.4 mW in the SRAMs (typical-only model, estimate); drop 1.19 mV (0.07%) | 173.3 mW (estimate, as the kit update); drop 1.19 mV (0.07%) | sign-off `power`, `ir` |
 | Gate-level bench | every run on the final netlist | passes | passes | passes (mended bench) | sign-off `gatesim` |
 
 Every figure names its run; `runs/table.rst` lists the flow runs and their
-records, `runs/signoff_closure.rst` holds the report lines of the installed
-build's sign-off, `runs/kit_update_eco.rst` those of the kit-update build and
-`runs/reset_pairing.rst` those of the reset build.
+records. `runs/antenna_repair.rst` holds the report lines of release 1.2's
+builds, and `runs/signoff_closure.rst`, `runs/kit_update_eco.rst` and
+`runs/reset_pairing.rst` those of the earlier ones.
 Flat timing across levels does not apply, since the block has one level.
 Figures that depend on the SRAM's timing or power rest on its typical-only
 model and are estimates.
 
 ## What is open
 
-- The kit-update ECO on `full-6` does not finish. With a buf_8 beside the
-  over-limit loads its check rejected the first round, whose worst slew
-  came out at -0.222 ns against -0.095 ns (`update-4a`). With a buf_4 the
-  first round passed its check (ss setup -0.333 to -0.128 ns, no pin over
-  its limit), and the second round stopped in `repair_timing` with
-  RSZ-0074, a net whose global route reached one of its four pins
-  (`update-4b`). The kit-update and reset builds of this flow, their own
-  checks and their sign-off therefore do not exist (`signoff/pending`),
-  and release 1.1's builds, which break the antenna rule on six nets,
-  are the last ones made.
+- The kit-update and reset builds close with little margin: ss setup
+  +0.010 ns, ff hold +0.027 ns, and the latest clock sink at ss 3.481 ns
+  against 3.5 ns with a skew of 0.517 ns against 0.6 ns (`update-5`,
+  `reset-2`). The ECO's third round, the insertion trim, read the latest
+  sink at 3.394 ns and the extraction put it 0.019 ns later than before,
+  which the stage's check lets pass (it rejects from 0.02 ns on), and that
+  round also took ff hold from +0.051 to +0.027 ns.
+- The sizing on extracted wires (`ECO_EXTRACTED_SIZING`) is set for the kit
+  update only, so that the installed build's ECO stays as `full-6` was
+  signed off. It sizes the cells of one worst path a pass and does not see
+  how legalization and routing move their pins: in `update-5`'s first round
+  it read +0.038 ns and the extraction -0.009 ns.
+- Why the global routes of `u_pass1.g_square.old_low[3]` and its neighbours
+  miss loads (RSZ-0074, RSZ-0075) was not found. In a trial, a full global route
+  before the ECO's repair gave the same error. The stage holds such nets and goes
+  on.
+- Sign-off's `antenna` check counts the gate area that the kit's LEF gives
+  the antenna diode, so it passed release 1.1 with nets over the ratio on
+  its GDS. The own antenna check on each build's GDS stands in for it
+  (`tool:` row in `signoff/pending`).
 - The own antenna check reads ratios 0.2% to 0.9% below the GDS measure of
   release 1.1 on the same nets, so a net within 1% of its limit could pass
   it. It reads the kit's layers of li1 to met5 and their cuts only.
 - The power recovery is not part of any release. The limits of the block
-  ask for at most 168.0 mW; release 1.1's reset build draws 173.2 mW, as its
-  kit-update build did, and `full-6` 172.1 mW. The power stage's own extracted check rejected
+  ask for at most 168.0 mW; release 1.2's reset build draws 173.3 mW, as its
+  kit-update build does, and `full-6` 172.1 mW. The power stage's own extracted check rejected
   every result it made (`power-2` to `power-6c`, record of the power
   recovery), and the stage is outside the build; the power goal and the
   power build's sign-off and own checks stand in `signoff/pending`.
@@ -181,7 +195,10 @@ its electrical pass before its timing repair. `make eco` runs the post-route
 repair in up to three rounds, each from the last one's database while items
 stay open: it extracts the database at both corners, repairs the antenna
 violations it finds, repairs against the extracted parasitics with every
-untouched cell locked and the touched nets estimated, buffers nets still
+untouched cell locked and the touched nets estimated (a net whose global
+route misses some of its loads is held and the repair starts again; the
+kit update, which sets `ECO_EXTRACTED_SIZING`, first sizes the cells of
+the worst path on their extracted wires), buffers nets still
 over their limits at their drivers (at their over-limit loads in the kit update, which sets `ECO_OVER_LIMIT_AT_LOADS`) and changed nets that its global route
 detours, reroutes only the nets that changed with its antenna rounds, and
 rejects a round (kept as `6_eco_rejected.odb`) where its own extracted
@@ -228,6 +245,9 @@ any build, check or sign-off run failed. `make signoff SIGNOFF_FLAGS=--record`
 also writes `runs/signoff.csv`. From an empty build folder the installed
 build took about 3 h 20 min to its views on this machine (`full-6`:
 synthesis to the clock tree 57 min, route stage 1 h, ECO stage in two
-rounds 1 h 13 min), and its own checks and sign-off 57 minutes more.
+rounds 1 h 13 min), and its own checks and sign-off 57 minutes more. The
+kit-update ECO took 56 minutes to its views in three rounds and the reset
+ECO 19 minutes (`update-5`, `reset-2`), and each one's own checks and
+sign-off about an hour more.
 
 CI's run of `make ci` on a clean clone with an empty HOME took about 11 minutes on this machine (commit `df2ff24`).
