@@ -250,4 +250,4 @@ kit-update ECO took 56 minutes to its views in three rounds and the reset
 ECO 19 minutes (`update-5`, `reset-2`), and each one's own checks and
 sign-off about an hour more.
 
-CI's run of `make ci` on a clean clone with an empty HOME took about 11 minutes on this machine (commit `df2ff24`).
+CI's run of `make ci` on a clean clone with an empty HOME took about 15 minutes on this machine (commit `c55dfd8`).
